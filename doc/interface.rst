@@ -76,6 +76,8 @@ Bits        Field
 [127:64]    write data; the pilot table takes bits [95:64]
 ==========  =====================================================
 
+The fields shown as 0 are ignored, so only bits [3:0] select the opcode.
+
 ======  ==================  ======================================================
 Opcode  Name                Action
 ======  ==================  ======================================================
@@ -117,7 +119,8 @@ Address  Register        Bits     Reset   Function
 =======  ==============  =======  ======  ================================================
 
 ``STATUS`` bit 0, ``collision``, is set by a packet that arrives with
-``eq_valid`` high. Bit 1, ``bad_opcode``, is set by a packet with an unused
+``eq_valid`` high. Such a packet is ignored whatever its opcode, so it never
+sets ``bad_opcode``. Bit 1, ``bad_opcode``, is set by a packet with an unused
 opcode. A write of 1 to a bit clears it. A packet that sets a bit and one
 that clears it are ordered as slots.
 
@@ -140,7 +143,7 @@ A packet slot holds no symbols, so the table's single port is free for it.
 Block reads and packet accesses therefore never meet in one cycle. The
 format-table word of the previous block and word 0, which the pattern
 sequencer keeps in registers, are updated by a write packet to their
-address and are not disturbed by a read packet.
+address and are not disturbed by a read packet or by reset.
 
 The delay line is written at the base address and read D words behind it,
 with 0 < D < 64, so its read and write never meet on one address.
