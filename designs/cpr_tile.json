@@ -1,0 +1,90 @@
+{
+  "top": "cpr_tile",
+  "files": [
+    "rtl/cpr_pkg.sv",
+    "rtl/cpr_constants_pkg.sv",
+    "rtl/cpr_clock_gate.sv",
+    "rtl/cpr_rotator.sv",
+    "rtl/cpr_slicer.sv",
+    "rtl/cpr_distance.sv",
+    "rtl/cpr_derotator.sv",
+    "rtl/cpr_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.941,
+      "target_ns": 0.941
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "cpr_tb",
+    "files": [
+      "rtl/cpr_config.sv",
+      "rtl/cpr_delay_control.sv",
+      "rtl/cpr_delay_ram.sv",
+      "rtl/cpr_feed.sv",
+      "rtl/cpr_format_ram.sv",
+      "rtl/cpr_input_stage.sv",
+      "rtl/cpr_min_search.sv",
+      "rtl/cpr_output_stage.sv",
+      "rtl/cpr_pattern_sequencer.sv",
+      "rtl/cpr_pilot_ram.sv",
+      "rtl/cpr_pilot_sequencer.sv",
+      "rtl/cpr_pilot_unit.sv",
+      "rtl/cpr_reset.sv",
+      "rtl/cpr_response_path.sv",
+      "rtl/cpr_slot_pipeline.sv",
+      "rtl/cpr_sum_tree.sv",
+      "rtl/cpr_top.sv",
+      "rtl/cpr_unwrap.sv",
+      "rtl/cpr_window.sv",
+      "tb/cpr_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=metric_hold",
+      "+test=mixed_formats",
+      "+test=packets",
+      "+test=patterns_long",
+      "+test=patterns_short",
+      "+test=phase_offsets",
+      "+test=pilots",
+      "+test=resets",
+      "+test=review_cases",
+      "+test=workload"
+    ],
+    "instance": "dut.u_tile_0",
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/cpr_model.py",
+  "macros": [
+    "ICGx1_ASAP7_75t_R"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/cpr_tile.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
