@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who took no part in
+it and had only the requirements and the plan. Each case below was worked by
+hand through the plan, and the plan was changed for each. A second set of
+cases (S1 to S5) came from a later reading of the plan and the requirements.
+The last column names the testbench run (``+test=NAME``) or the flow run that
+covers the case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The phase convention was loose. At B = 16 a carrier of +11.25 degrees
+       puts the minimum at b = 6, and a rule that sets U congruent to b
+       derotates by +33.75 degrees instead of -11.25. The pilot path had the
+       same offset, and odd B made the centre phase a fraction.
+     - high
+     - h = floor(B/2), test phase b rotates by b - h steps, U is the
+       derotator's own rotation, and the specification works the example.
+     - ``phase_offsets`` (0, +11.25, -30 and +100 degrees, checked against
+       the transmitted points in floating point, apart from the model); the
+       model's self-test at B = 13, 15, 17 and 19.
+   * - R2
+     - Clock gates enabled by valid alone. A packet slot kept the previous
+       block in the input registers, a read response left with stale data,
+       and a gated block sum leaked the last frame into the next window.
+     - high
+     - Each stage's gate is enabled by all that the stage carries and by
+       reset, and the window masks each block sum with its slot's valid bit.
+       The clock gate's simulation model gates for real.
+     - ``packets`` (every register and a word of each table written and
+       read back in one-cycle gaps between full-rate frames, the response
+       checked exactly 20 cycles later, and the next frame's first windows).
+   * - R3
+     - Reset behind a closed gate. Reset cleared the unwrap stage's valid bit,
+       the gate closed, and U kept its power-up X until a pilot.
+     - high
+     - Reset enables every gate in front of a register that it clears.
+     - The four-state reset check (from X, reset, a block in the first cycle
+       after reset, no unknown control output); ``resets``.
+   * - R4
+     - A pipelined reset against one base counter. A block in flight during
+       a one-cycle reset was read from the wrong delay-line word and left
+       marked valid.
+     - high
+     - Reset is a flush at both levels. Every slot in flight is discarded,
+       and the interface specification gives the exact cycles.
+     - ``resets`` (resets of 1, 2 and 30 cycles in mid-traffic, each with a
+       read just before, and a block or packet in the first cycle after).
+   * - R5
+     - A window with no metric returned index 0 and still moved U. Two
+       half-way ties in a row slipped U by a quarter turn.
+     - high
+     - A has-metric bit per slot. U holds when no slot of the window has a
+       metric, and a half-turn step is taken as -B/2.
+     - ``metric_hold`` (code-3 headers of 16, 48 and 64 symbols and single
+       code-3 blocks between gaps, at 0 and 28 degrees); ``review_cases``.
+   * - R6
+     - Word-granular pattern lengths. A 257-position pattern needed 4,112
+       positions of whole words, and every lane took the wrong format after
+       the first wrap.
+     - medium
+     - Pattern length in positions, one position per lane, word 0 and the
+       previous word held in registers, one table read per block.
+     - ``patterns_short`` (1, 5, 16, 17, 40 and 257 positions, and a length
+       changed mid-frame); ``patterns_long`` (4,095 and 4,096).
+   * - R7
+     - The pilot table was indexed by pattern position, so a 64-position
+       pattern with one pilot compared every pilot with one known point.
+     - medium
+     - The pilot sequence has its own counter and length. The counter
+       returns to 0 at frame start and advances by the pilot flags of each
+       block.
+     - ``pilots`` (one pilot in 64 positions, a 1,024-entry sequence, a
+       quarter-turn carrier jump).
+   * - R8
+     - Top area. A 45 um spine held at most 1,894 um2 of top cells at 52%,
+       against about 2,900 um2 after scan and hold buffers, and counting the
+       channels made 52% unreachable.
+     - high
+     - Top utilization is cell area over the spine's placeable area, SRAMs
+       and halos excluded, and the spine is sized from the scan-swapped
+       netlist.
+     - The floorplan check at placement, on both levels.
+   * - R9
+     - Sizing before the scan swap. Each flop grows by 0.073 um2, which takes
+       a tile from 56% to about 60% before taps, clock tree and repair.
+     - medium
+     - Both levels are sized from the scan-swapped netlist with stated
+       allowances for taps, clock tree, hold buffers and repair.
+     - The floorplan check after the scan swap and at placement.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Whether an empty slot beside a block moves U was open. At B = 16,
+       after a long gap, blocks C and D without pilots, the empty slot
+       before C sees the window {empty, empty, C} and could move U to +7,
+       where the gated pipeline would not.
+     - high
+     - U is updated only in a slot that is itself valid, in the RTL and in
+       the model alike.
+     - ``review_cases`` (the C and D sequence after a long gap).
+   * - S2
+     - A packet read between two blocks of a frame replaced the format word
+       that the next block takes from the previous read (length 40, a read
+       of word 5 between the fourth and fifth blocks).
+     - medium
+     - The previous block's word and its address sit in registers loaded
+       only by block reads and refreshed by writes to that address.
+     - ``review_cases`` (reads of word 5 inside a 40-position frame);
+       ``packets`` (packets inside a frame).
+   * - S3
+     - The top's static drop analysis was given no current for the eight
+       tiles, so the top could meet its share with most of the block's
+       current missing.
+     - high
+     - Each tile's power from the sustained workload is applied at its M6
+       pins in the top's drop analysis, and the report's total current is
+       checked to include all eight tiles.
+     - Not built yet. The rule is part of the power-grid plan and is checked
+       at the first full sign-off of the top.
+   * - S4
+     - The constellation levels shared with the equalizer were not given, so
+       the model's levels could differ from the equalizer's and every
+       bit-exact test would still pass.
+     - medium
+     - The specification lists every format's points in input LSBs, and the
+       slicer, model and stimulus all use that table.
+     - ``mixed_formats`` and ``workload`` (formats checked lane by lane and
+       points against the transmitted ones).
+   * - S5
+     - A read of the current phase returned U from some eleven slots before
+       the block just ahead of the request.
+     - medium
+     - A ``PHASE`` read returns U after the slot just before the request,
+       captured when the request passes the unwrap stage.
+     - ``review_cases`` (a ``PHASE`` read right after a block);
+       ``phase_offsets`` (a read after each offset).
