@@ -2,7 +2,7 @@
 package cpr_pkg;
 
   // sizing parameter: number of test phases (12 to 20)
-  localparam int NUM_PHASES = 16;
+  localparam int NUM_PHASES = 20;
 
   // phase codes span a full turn in 4*NUM_PHASES steps
   localparam int PHASE_BITS = $clog2(4 * NUM_PHASES);
