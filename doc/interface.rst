@@ -157,7 +157,8 @@ and the tiles have no reset of their own at the ports.
 * A slot presented in a cycle with ``rst_n`` low is ignored.
 * A slot presented in cycle s is discarded, and never reaches the output, if
   ``rst_n`` is low in any cycle from s + 1 to s + 19. Its table write still
-  takes place if ``rst_n`` is high in cycle s + 1.
+  takes place if ``rst_n`` is high in cycle s + 1, and is lost if ``rst_n``
+  is low then.
 * Reset returns every register to its reset value, U to 0, the pilot counter
   to 0 and the lane positions to those of a frame start. The tables keep
   their contents.
@@ -206,3 +207,8 @@ Port             Dir  Width    Function
 holds until the next valid pair arrives. ``out_data`` for a ``dec_*`` sample
 at edge t is loaded at edge t + 2. Both hold while no valid input arrives,
 and the top masks them with its own valid bits.
+
+In ``sym_data``, ``dly_data`` and ``out_data``, lane 2k occupies bits [15:0]
+and lane 2k+1 bits [31:16], each with I in the low byte. ``sym_format``
+carries the code of lane 2k in bits [1:0] and that of lane 2k+1 in bits
+[3:2].
