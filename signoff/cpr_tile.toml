@@ -20,6 +20,19 @@ sdc = ["flow/constraints/cpr_tile.sdc"]
 name = "ICGx1_ASAP7_75t_R"
 model = ["tb/macros/ICGx1_ASAP7_75t_R.sv"]
 
+# the top's SRAMs, for the bench that runs the tile inside the top
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
