@@ -1,0 +1,38 @@
+#!/bin/bash
+# Runs the testbench cases in Poppy (four states), from the project's root.
+# Usage: tools/sim_bench.sh [CASE ...]   (default: every folder in tests/cases)
+# Cases named tile_* run on the tile testbench, the others on the top-level one.
+set -u
+out=build/sim_bench
+mkdir -p "$out"
+
+# packages first, then the rest of the RTL, the macro models and the bench
+for bench in cpr_tb cpr_tile_tb; do
+  {
+    echo rtl/cpr_pkg.sv
+    echo rtl/cpr_constants_pkg.sv
+    ls rtl/*.sv | grep -v -e '/cpr_pkg\.sv$' -e '/cpr_constants_pkg\.sv$'
+    ls tb/macros/*.sv
+    echo "tb/$bench.sv"
+  } > "$out/$bench.f"
+done
+
+cases=${*:-$(ls tests/cases)}
+status=0
+for name in $cases; do
+  bench=cpr_tb
+  case $name in
+    tile_*) bench=cpr_tile_tb ;;
+  esac
+  log="$out/$name.log"
+  start=$(date +%s.%N)
+  poppy sim -f "$out/$bench.f" --top "$bench" --seed 1 --cache "$out/cache_$bench" "+test=$name" +period_ns=0.941 > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    printf "%-16s pass  %6.1f s\n" "$name" "$seconds"
+  else
+    printf "%-16s FAIL  %6.1f s  (%s)\n" "$name" "$seconds" "$log"
+    status=1
+  fi
+done
+exit $status
