@@ -7,6 +7,36 @@ def = "build/cpr_top/final.def"
 gds = "build/cpr_top/final.gds"
 
 # functional mode, scan_en held at 0
+
+# reset and scan enable, south edge at the spine
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 0.376]
+
+# scan chain ends, south edge
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.2]
+
+# the stream ports keep their functional budgets while shifting
+[[timing.port]]
+name = "eq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.376]
+
+[[timing.port]]
+name = "dm_*"
+modes = ["shift"]
+output_ns = [0.0, 0.470]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/cpr_top.sdc"]

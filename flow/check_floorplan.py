@@ -1,0 +1,325 @@
+#!/usr/bin/env python3
+"""Holds a placed level and its flow settings to the floorplan and scan targets."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+from slice_place import read_def, read_lef_sizes, unescape
+
+REPEATER_PREFIXES = ("BUF", "INV", "HB", "TAPCELL")
+ORIENT_NAMES = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+
+
+def read_settings(path):
+    settings = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+        if not match:
+            continue
+        value = match.group(2)
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1].split()
+        settings[match.group(1)] = value
+    return settings
+
+
+def read_tracks(path):
+    tracks = {}
+    pattern = r"^TRACKS\s+([XY])\s+(-?\d+)\s+DO\s+(\d+)\s+STEP\s+(\d+)\s+LAYER\s+(\S+)"
+    for match in re.finditer(pattern, Path(path).read_text(), re.M):
+        axis, start, count, step, layer = match.groups()
+        tracks.setdefault((layer, axis), []).append((int(start), int(count), int(step)))
+    return tracks
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+
+    def check(self, name, passed, detail):
+        print(f"{'pass' if passed else 'FAIL'}  {name:28s} {detail}")
+        if not passed:
+            self.failures += 1
+
+
+def box_of(component, sizes, units):
+    width, height = sizes[component["master"]]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x, y = component["x"], component["y"]
+    return (x, y, x + round(width * units), y + round(height * units))
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def downstream(design, pins_of, net, depth=64):
+    """The net and the nets behind buffers and inverters on it."""
+    yield net
+    if depth == 0:
+        return
+    for instance, pin in design["nets"].get(net, []):
+        master = design["components"].get(instance, {}).get("master", "")
+        if pin == "A" and master.startswith(("BUF", "INV", "HB")):
+            yield from downstream(design, pins_of, pins_of[instance]["Y"], depth - 1)
+
+
+def trace_chain(design):
+    """A function that follows a chain from a net through SI and QN pins; returns the flops and the last net."""
+    pins_of = {}
+    for net, members in design["nets"].items():
+        for instance, pin in members:
+            pins_of.setdefault(instance, {})[pin] = net
+
+    def follow(start):
+        flops = []
+        seen = set()
+        net = start
+        while True:
+            found = None
+            for reached in downstream(design, pins_of, net):
+                for instance, pin in design["nets"].get(reached, []):
+                    master = design["components"].get(instance, {}).get("master", "")
+                    if pin == "SI" and master.startswith("SDFH") and instance not in seen:
+                        found = instance
+                        break
+                if found:
+                    break
+            if found is None:
+                return flops, [reached for reached in downstream(design, pins_of, net)]
+            seen.add(found)
+            flops.append(found)
+            net = pins_of[found]["QN"]
+
+    return follow
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=["cpr_tile", "cpr_top"])
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--stage", choices=["place", "final"], default="place")
+    parser.add_argument("--tile-def")
+    arguments = parser.parse_args()
+    for path in [arguments.def_file, arguments.settings, *arguments.lef]:
+        if not Path(path).is_file():
+            sys.exit(f"check_floorplan: missing {path}")
+
+    settings = read_settings(arguments.settings)
+    design = read_def(arguments.def_file)
+    sizes = read_lef_sizes(arguments.lef)
+    tracks = read_tracks(arguments.def_file)
+    units = design["units"]
+    die = design["die"]
+    checker = Checker()
+    print(f"{arguments.level}: {arguments.def_file}")
+
+    components = design["components"]
+    macros = {name: component for name, component in components.items()
+              if component["master"] == "cpr_tile" or component["master"].startswith("fake")}
+    cells = {name: component for name, component in components.items() if name not in macros}
+    unplaced = [name for name, component in components.items() if component["x"] is None]
+    checker.check("placed", not unplaced, f"{len(unplaced)} unplaced of {len(components)}")
+    if unplaced:
+        sys.exit(1)
+
+    rows = design["rows"]
+    row_height = min(b["y"] - a["y"] for a, b in zip(rows, rows[1:]) if b["y"] > a["y"])
+    target = float(settings["utilization"])
+    low, high = (target - 0.10, target) if arguments.stage == "place" else (target - 0.02, target + 0.02)
+
+    def cell_area(selected):
+        return sum(sizes[component["master"]][0] * sizes[component["master"]][1] for component in selected)
+
+    def centre(component):
+        box = box_of(component, sizes, units)
+        return ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+
+    # utilization: standard cells over the rows that they may occupy
+    if arguments.level == "cpr_tile":
+        placeable = sum(row["count"] * row["step"] * row_height for row in rows) / units ** 2
+        used = cell_area(cells.values())
+    else:
+        tiles = {name: component for name, component in macros.items() if component["master"] == "cpr_tile"}
+        west_edge = max(box_of(tile, sizes, units)[2] for tile in tiles.values() if tile["orient"] == "N")
+        east_edge = min(box_of(tile, sizes, units)[0] for tile in tiles.values() if tile["orient"] == "FN")
+        spine = (west_edge, east_edge)
+        placeable = 0.0
+        for row in rows:
+            left = max(row["x"], spine[0])
+            right = min(row["x"] + row["count"] * row["step"], spine[1])
+            if right > left:
+                placeable += (right - left) * row_height
+        placeable /= units ** 2
+        used = cell_area(component for component in cells.values() if spine[0] <= centre(component)[0] <= spine[1])
+    utilization = used / placeable
+    checker.check("utilization", low <= utilization <= high,
+                  f"{utilization:.1%} ({used:.0f} of {placeable:.0f} um2; {arguments.stage} window {low:.0%} to {high:.0%})")
+
+    # halos: no standard cell within a macro's keep-out
+    sram_halo = round(float(settings.get("sram_halo", 0)) * units)
+    tile_halo = [round(float(value) * units) for value in settings.get("tile_halo", ["0", "0"])]
+    keepouts = []
+    for name, macro in macros.items():
+        box = box_of(macro, sizes, units)
+        halo_x, halo_y = (tile_halo if macro["master"] == "cpr_tile" else (sram_halo, sram_halo))
+        keepouts.append((name, (box[0] - halo_x + 1, box[1] - halo_y + 1, box[2] + halo_x - 1, box[3] + halo_y - 1)))
+    intruders = [(cell, macro) for cell, component in cells.items() for macro, keepout in keepouts
+                 if overlaps(box_of(component, sizes, units), keepout)]
+    checker.check("halos", not intruders,
+                  f"{len(intruders)} cells in keep-outs" + (f", first {unescape(intruders[0][0])} at {intruders[0][1]}" if intruders else ""))
+
+    # pins on their edges
+    pins = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    wrong = []
+    if arguments.level == "cpr_tile":
+        for name, pin in pins.items():
+            if pin["x"] is None or pin["x"] < die[2] - units:
+                wrong.append(name)
+        checker.check("pin side", not wrong, f"{len(pins) - len(wrong)} of {len(pins)} on the inner (east) edge")
+    else:
+        for name, pin in pins.items():
+            if name.startswith("eq_"):
+                good = pin["x"] is not None and pin["x"] <= die[0] + units
+            elif name.startswith("dm_"):
+                good = pin["x"] is not None and pin["x"] >= die[2] - units
+            else:
+                good = pin["y"] is not None and pin["y"] <= die[1] + units and spine[0] <= pin["x"] <= spine[1]
+            if not good:
+                wrong.append(name)
+        checker.check("pin side", not wrong,
+                      f"{len(pins) - len(wrong)} of {len(pins)} on their edges (eq_* west, dm_* east, others south at the spine)"
+                      + (f", first wrong {wrong[0]}" if wrong else ""))
+
+    # buses in bit order along their edge
+    buses = {}
+    for name, pin in pins.items():
+        match = re.match(r"^(\w+)\[(\d+)\]$", name)
+        if match and pin["x"] is not None and not (arguments.level == "cpr_top" and name.startswith("scan_")):
+            along = pin["y"] if min(abs(pin["x"] - die[0]), abs(pin["x"] - die[2])) < units else pin["x"]
+            buses.setdefault(match.group(1), []).append((int(match.group(2)), along))
+    disordered = []
+    for bus, bits in buses.items():
+        positions = [along for _, along in sorted(bits)]
+        if arguments.level == "cpr_top" and bus.startswith(("eq_", "dm_")):
+            lanes = len(positions) // 16 if bus.endswith("data") else len(positions) // 2
+            per_lane = len(positions) // max(lanes, 1)
+            ordered = all(positions[index] < positions[index + 1] for index in range(len(positions) - 1)
+                          if (index + 1) % (per_lane * 4) != 0)
+        else:
+            ordered = all(first < second for first, second in zip(positions, positions[1:]))
+        if not ordered:
+            disordered.append(bus)
+    checker.check("pin order", not disordered, "buses in bit order" + (f"; out of order: {' '.join(disordered)}" if disordered else ""))
+
+    # macros and their orientation
+    if arguments.level == "cpr_top":
+        tiles_by_index = {}
+        for name, tile in tiles.items():
+            match = re.search(r"u_tile_(\d+)", unescape(name))
+            if match:
+                tiles_by_index[int(match.group(1))] = tile
+        bad = []
+        for index, tile in tiles_by_index.items():
+            partner = tiles_by_index.get(index ^ 1)
+            west = index % 2 == 0
+            if tile["orient"] != ("N" if west else "FN") or partner is None or partner["y"] != tile["y"]:
+                bad.append(f"u_tile_{index}")
+            if west and box_of(tile, sizes, units)[2] > spine[0]:
+                bad.append(f"u_tile_{index}")
+        wanted = dict(zip(settings["sram_orient"][0::2], settings["sram_orient"][1::2]))
+        kinds = {"fakeregfile_64x64": "delay", "fakeram_256x64": "format", "fakeram7_256x32": "pilot"}
+        for name, macro in macros.items():
+            kind = kinds.get(macro["master"])
+            if kind and macro["orient"] != ORIENT_NAMES.get(wanted[kind], wanted[kind]):
+                bad.append(unescape(name))
+            if kind and not spine[0] <= box_of(macro, sizes, units)[0] <= spine[1]:
+                bad.append(unescape(name))
+        checker.check("macros", not bad and len(tiles_by_index) == 8,
+                      f"{len(tiles_by_index)} tiles (west N, east FN), {len(macros) - len(tiles)} SRAMs in the spine as set"
+                      + (f"; wrong: {' '.join(sorted(set(bad)))}" if bad else ""))
+
+        # channels: plain, repeaters only, at most 12 um
+        rows_y = sorted(set(tile["y"] for tile in tiles.values()))
+        tile_height = sizes["cpr_tile"][1] * units
+        bands = []
+        for index, y in enumerate(rows_y):
+            top = rows_y[index + 1] if index + 1 < len(rows_y) else die[3]
+            bands.append((y + tile_height, top))
+        widths = [(top - bottom) / units for bottom, top in bands]
+        logic = [name for name, component in cells.items()
+                 if not component["master"].startswith(REPEATER_PREFIXES)
+                 and not spine[0] <= centre(component)[0] <= spine[1]
+                 and any(bottom <= centre(component)[1] <= top for bottom, top in bands)]
+        checker.check("channels", max(widths) <= 12.0 and not logic,
+                      f"widths {min(widths):.2f} to {max(widths):.2f} um, {len(logic)} cells other than repeaters"
+                      + (f", first {unescape(logic[0])}" if logic else ""))
+
+    # scan chains: traced through the placed netlist
+    chains = int(settings["scan_chains"])
+    lengths = []
+    broken = []
+    follow = trace_chain(design)
+    for chain in range(chains):
+        flops, ends = follow(pins[f"scan_in[{chain}]"]["net"])
+        lengths.append(len(flops))
+        members = [member for end in ends for member in design["nets"].get(end, [])]
+        if arguments.level == "cpr_tile":
+            reached = ("PIN", f"scan_out[{chain}]") in members
+        else:
+            reached = any(unescape(member[0]).endswith(f"u_tile_{chain // 2}") and member[1] == f"scan_in[{chain % 2}]"
+                          for member in members)
+        if not reached:
+            broken.append(chain)
+    tile_length = 0
+    if arguments.level == "cpr_top" and arguments.tile_def and Path(arguments.tile_def).is_file():
+        tile = read_def(arguments.tile_def)
+        tile_follow = trace_chain(tile)
+        tile_lengths = [len(tile_follow(tile["pins"][f"scan_in[{chain}]"]["net"])[0]) for chain in range(2)]
+        tile_length = min(tile_lengths)
+    flops = sum(1 for component in cells.values() if component["master"].startswith("SDFH"))
+    stitched = sum(lengths)
+    balanced = max(lengths) - min(lengths) <= 1
+    checker.check("scan chains", not broken and balanced and stitched == flops,
+                  f"{chains} chains of {min(lengths)} to {max(lengths)} flops" +
+                  (f" plus {tile_length} in the tile" if tile_length else "") +
+                  f", {stitched} of {flops} flops stitched" + (f"; broken: {broken}" if broken else ""))
+
+    # thresholds: SLVT at most 35% of the cells
+    flavours = [re.search(r"_ASAP7_75t_(SL|L|R)$", component["master"]) for component in cells.values()]
+    slvt = sum(1 for flavour in flavours if flavour and flavour.group(1) == "SL") / len(cells)
+    checker.check("thresholds", slvt <= 0.35, f"SLVT {slvt:.1%} of {len(cells)} cells (at most 35%)")
+
+    # routing layers
+    top_layer = settings["max_routing_layer"]
+    pin_layers = sorted(set(pin["layer"] for pin in pins.values() if pin["layer"]))
+    layer_order = [f"M{index}" for index in range(1, 10)]
+    too_high = [layer for layer in pin_layers if layer_order.index(layer) > layer_order.index(top_layer)]
+    expected = "M6" if arguments.level == "cpr_tile" else "M7"
+    detail = f"signals up to {top_layer}, pins on {' '.join(pin_layers)}"
+    passed = top_layer == expected and not too_high
+    if arguments.level == "cpr_top":
+        pitch = 64 * units // 1000
+        used = set()
+        for start, count, step in tracks.get(("M7", "X"), []):
+            used.update(start + index * step for index in range(count))
+        first = min(used)
+        slots = range(first, die[2], pitch)
+        free = [slot for slot in slots if slot not in used]
+        residues = set((slot - first) // pitch % 3 for slot in free)
+        every_third = len(residues) == 1 and len(free) >= len(slots) // 3 - 1
+        passed = passed and every_third
+        detail += f", M7 tracks {len(used)} of {len(slots)}, every third free" if every_third else ", M7 track reservation missing"
+    checker.check("routing layers", passed, detail)
+
+    print(f"{arguments.level}: {'FAIL' if checker.failures else 'pass'} ({checker.failures} failed)")
+    sys.exit(1 if checker.failures else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,79 @@
+# Stage 5: clock tree, then setup and hold repair with the slow and fast corners
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_stage 4_place
+set_clock_wires
+run_hook cts
+
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# They leave the clock net while the tree is built and are hung on the register tree after, because the builder
+# would put them on a macro tree of their own, far ahead of the registers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "cpr_tile"} continue
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[rw]?clk$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend sram_clocks $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
+
+# each SRAM clock pin joins the leaf net of the nearest register
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend registers $inst
+  }
+}
+set hung [open $out/reports/5_cts.sram_clocks.txt w]
+foreach iterm $sram_clocks {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set best ""
+  foreach register $registers {
+    lassign [[$register findITerm CLK] getAvgXY] found x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $register
+      set best_distance $distance
+    }
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  $iterm connect $leaf
+  puts $hung [format "%s/%s %s %s %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] \
+    [$best getName] [um $best_distance]]
+}
+close $hung
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_constraints
+set_clock_wires
+estimate_parasitics -placement
+report_clock_skew > $out/reports/5_cts.skew.rpt
+report_stage 5_cts_tree
+
+# repair: setup at the slow corner, hold at both
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+if {$design eq "cpr_top"} {
+  for {set round 0} {$round < 4 && [clear_channels]} {incr round} {
+    detailed_placement
+  }
+}
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 5_cts
+run_hook cts_done
+write_stage 5_cts

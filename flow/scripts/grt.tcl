@@ -1,0 +1,31 @@
+# Stage 6: global routing, repair on its wires, and a clean route for the router
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_clocked_stage 5_cts
+run_hook grt
+
+# A route with overflow stops the stage, so detailed routing starts only from a clean one.
+global_route -verbose -congestion_report_file $out/reports/6_grt.congestion.rpt
+estimate_parasitics -global_routing
+report_stage 6_grt_first
+
+# repair on the routes' wires
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+detailed_placement
+if {$design eq "cpr_top"} {
+  for {set round 0} {$round < 4 && [clear_channels]} {incr round} {
+    detailed_placement
+  }
+}
+check_placement -verbose
+
+global_route -verbose -congestion_report_file $out/reports/6_grt.congestion.rpt
+set ::overflow 0
+estimate_parasitics -global_routing
+report_stage 6_grt
+report_route 6_grt
+run_hook grt_done
+write_stage 6_grt

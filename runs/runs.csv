@@ -1,0 +1,8 @@
+run,level,stage reached,WNS (ps),TNS (ps),hold (ps),overflow,DRC count,area (um2),cells
+cpr_tile-b16,cpr_tile,4_place,9.3,0.0,25.4,,,2795.1,21461
+cpr_tile-b20,cpr_tile,4_place,10.1,0.0,35.2,0,,3478.1,26932
+cpr_top-sram-halo,cpr_top,4_place (check_placement failed),,,,,,,
+cpr_top-growth-15,cpr_top,4_place,33.7,0.0,,,,4584.7,36069
+cpr_top-growth-36,cpr_top,4_place,46.6,0.0,33.4,,,4635.4,37050
+cpr_top-sram-check-derate,cpr_top,4_place,21.6,0.0,20.2,0,,4602.4,36650
+cpr_tile-equiv,cpr_tile,4_place (equivalence proved),10.1,0.0,35.2,0,,3478.1,26932
