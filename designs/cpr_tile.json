@@ -55,6 +55,7 @@
     "plusargs": [
       "+test=metric_hold",
       "+test=mixed_formats",
+      "+test=near_ties",
       "+test=packets",
       "+test=patterns_long",
       "+test=patterns_short",

@@ -208,6 +208,13 @@ holds until the next valid pair arrives. ``out_data`` for a ``dec_*`` sample
 at edge t is loaded at edge t + 2. Both hold while no valid input arrives,
 and the top masks them with its own valid bits.
 
+The tile's ``rst_n`` acts through its registered copy on the valid bits
+alone. A pair sampled at edge t is therefore dropped, and ``sum_data``
+holds, if ``rst_n`` is low at any of the edges t - 1 to t + 2. A ``dec_*``
+sample at edge t is dropped if ``rst_n`` is low at edge t - 1 or t. The
+data registers keep whatever they last loaded, so the outputs hold through
+reset.
+
 In ``sym_data``, ``dly_data`` and ``out_data``, lane 2k occupies bits [15:0]
 and lane 2k+1 bits [31:16], each with I in the low byte. ``sym_format``
 carries the code of lane 2k in bits [1:0] and that of lane 2k+1 in bits
