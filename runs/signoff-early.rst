@@ -36,3 +36,20 @@ The tile's configuration also names ``ICGx1_ASAP7_75t_R`` as a macro with no
 Liberty, so paths through the clock gates were not judged there.
 
 Not run: everything that needs the clock tree, routing or extraction.
+
+Rerun with the port entries
+---------------------------
+
+The configurations then gained a ``[[timing.port]]`` entry for every port
+that the SDC constrains (at the tile, the 565 ps budgets of doc/plan.rst
+"Timing budgets"; at the top, ``rst_n``, ``scan_en``, the scan ends and the
+stream ports in the shift mode), and the tile's configuration stopped naming
+the clock gate as a macro. The same placed databases (commit 294035f) then
+passed every check that the early run makes:
+
+::
+
+    cpr_tile: PASS lock, placement, exceptions (3), constrained (19), sdc (20 of 20)
+              timed_endpoints=9274 exceptions=2 excepted_endpoints=0
+    cpr_top:  PASS lock, placement, exceptions (3), constrained (19), sdc (20 of 20)
+              timed_endpoints=23062 exceptions=2 excepted_endpoints=0
