@@ -1,0 +1,25 @@
+# Commands of the own checks: gate-level simulation, Liberty cell models and flat timing
+
+# gate-level simulation, four states, no specify blocks
+GATE_SIM_THREADS ?= 3
+
+# gate_sim_command: $(1) file list, $(2) top module, $(3) log, $(4) plusargs
+gate_sim_command = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --timescale 1ns/1ps \
+  --threads $(GATE_SIM_THREADS) $(4) > $(3) 2>&1
+
+# Cell models come from the Liberty functions, so every threshold has one, and flops use nonblocking updates.
+# The clock gate has no function there and keeps its own model.
+CELL_MODEL_TOOL := yosys
+
+# cell_models_command: $(1) Liberty files, $(2) Verilog out, $(3) log
+cell_models_command = TMPDIR=/tmp $(CELL_MODEL_TOOL) -q -l $(3) \
+  -p '$(foreach lib,$(1),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $(2)'
+
+# flat timing in the layout tool, which reads OpenROAD's Tcl
+TIMING_TOOL := $(PNR_TOOL)
+
+# timing_command: $(1) script, $(2) log; the script's settings come in the environment
+timing_command = $(TIMING_TOOL) -exit $(1) > $(2) 2>&1
+
+# four-state reset check of the RTL
+SIM_XPROP := tools/sim_xprop.sh
