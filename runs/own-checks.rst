@@ -1,0 +1,92 @@
+Own checks of the final databases
+=================================
+
+``make own-checks`` runs the project's own checks beside sign-off: a scan
+shift through every chain, flat timing of the top with its tiles as
+netlists, the unwrap loop, the workload's latency and the four-state reset
+on the gate netlists, and the floorplan and slice checks on the final DEFs.
+Each writes a short report into runs/. We ran it on the final databases of
+both levels (``CHECK_STAGE=8_final``), with the top's SDC and each level's
+``final.spef``.
+
+============================  ===========================================  ======
+Check                         Figure                                       Result
+============================  ===========================================  ======
+scan shift, tile              2 chains of 1094, both true                  pass
+scan shift, top               16 chains of 1409 or 1410 through the tiles  pass
+flat timing, func SS          setup +6.8 ps, hold +30.6 ps                 pass
+flat timing, func FF          setup +241.8 ps, hold +9.8 ps                pass
+flat timing, shift SS and FF  hold +30.6 and +9.8 ps                       pass
+unwrap loop, func SS          5 of 7 bits fed back, worst +46.9 ps         pass
+latency, workload on gates    20 cycles, but the run fails on data         FAIL
+four-state reset              RTL passes, gate netlists fail               FAIL
+floorplan, both levels        every item                                   pass
+slice retention               272 of 272                                   pass
+============================  ===========================================  ======
+
+The tight setup path at SS is inside a tile (``g_lane[0].rotated_x_q`` to
+``saturated_x_q``). The 772 unannotated drivers in every session are full
+adders' unused ``CON`` and ``SN`` outputs, which drive nothing.
+
+SRAM clocks on gated trees
+--------------------------
+
+The workload and the reset check both fail on the final top with unknown
+values on ``dm_format`` and ``dm_data``, while ``dm_valid`` is right:
+
+::
+
+    MISMATCH cycle 50 dm_format lane 0: expected 0, actual x
+    49500 mismatches
+    latency 20 cycles at the longest, not judged fixed because the run failed
+
+We traced the unknown back through the format pipeline to the format table's
+read data. The table's clock pin sits on the leaf of a gated clock
+(``u_feed.u_read_upper_gate``), which does not pulse in the cycle of the
+table write, so the write is lost. The clock tree stage takes the SRAM clock
+pins off the clock net and hangs each on the leaf net of the nearest
+register, and that register is behind a clock gate for five of the six
+SRAMs (``reports/5_cts.sram_clocks.txt``). Only ``u_delay_ram_3`` stays on
+the free clock, and the two clock pins of ``u_delay_ram_0`` land behind two
+different gates:
+
+::
+
+    u_delay_ram_0.u_ram/rclk clknet_leaf_0__07634_ u_response_path.first_data\[10\]$_DFF_P_ 5.6
+    u_format_ram.u_ram/clk clknet_leaf_5__07607_ u_feed.read_upper\[96\]$_DFF_P_ 2.7
+    u_pilot_ram.u_ram/clk clknet_leaf_4__07624_ u_sum_tree.g_row\[2\].pair_register\[243\]$_DFF_P_ 2.4
+
+Every flop keeps its clock source from placement, and the scan shift passes,
+because ``scan_en`` opens every gate. The fix is to choose the nearest
+register whose clock comes from ``clk`` without a gate. With the SRAM clock
+pins moved back onto a free leaf in a copy of the final top netlist, the
+workload passes at 20 cycles and the reset check passes on the gates, so
+nothing else in the final top is known to differ from the RTL.
+
+Seen to fail
+------------
+
+Each check was run once on a bad input:
+
+================  =========================================  ===================================================
+Check             Bad input                                  Report
+================  =========================================  ===================================================
+scan shift, tile  one flop's SI skips the flop before it     chain 0: expected 1094 true, measured 1093 inverted
+scan shift, tile  chain list missing                         could not run, exit 2
+flat timing       SDC with a 700 ps clock                    func SS setup -236.7 ps, FF -4.1 ps, exit 2
+flat timing       top SPEF missing                           every session: no result, exit 2
+unwrap loop       SDC with a 700 ps clock                    bits 2 to 6 at -32.9 to -209.1 ps, exit 2
+unwrap loop       ``u_unwrap.decided_phase`` taken as U      0 of 28 bits fed back, exit 2
+latency           limit set to 19 cycles                     latency 20 cycles, limit 19, exit 2
+latency, reset    ``dm_valid`` flop with its D pin open      ``dm_valid`` unknown, both benches fail
+floorplan         a DEF that does not exist                  could not run, exit 2
+================  =========================================  ===================================================
+
+Not checked
+-----------
+
+The gate-level runs have no delays, so they show function and cycle
+counts, not timing. The flat timing session reads each level's one SPEF at
+both corners. The test run on the placed databases, without SPEF and with
+ideal clocks, failed hold by 14.7 ps at FF on SRAM inputs, which the final
+databases no longer show.
