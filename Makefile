@@ -21,9 +21,10 @@ TOP_SDC := flow/constraints/cpr_top.sdc
 
 # the tile's views for the top: LEF, and Liberty at each corner
 CORNERS := ss ff tt
-ABSTRACT_STAGE ?= 4_place
+ABSTRACT_STAGE ?= 8_final
 TILE_LEF := $(TILE)/views/cpr_tile.lef
 TILE_LIB = $(TILE)/views/cpr_tile_$(1).lib
+TOP_LEF := $(TOP)/views/cpr_top.lef
 corner_libs_ss := $(SS_LIBS)
 corner_libs_ff := $(FF_LIBS)
 corner_libs_tt := $(TT_LIBS)
@@ -51,10 +52,12 @@ top_env_corners = $(top_env) FLOW_FAST_LIBS='$(FF_LIBS) $(SRAM_LIBS) $(call TILE
 
 .PHONY: all place synth tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-gpl tile-abstract top-synth \
   top-floorplan top-pdn top-scan top-place top-gpl check-floorplan check-floorplan-tile check-floorplan-top \
-  tile-equiv slice-check pictures clean-tile clean-top
+  tile-equiv slice-check pictures clean-tile clean-top tile-cts tile-grt tile-route tile-final tile-views tile-gds \
+  top-cts top-grt top-route top-final top-views top-gds route gds handoff signoff signoff-tile signoff-top route-pictures
 
-all: place
+all: gds
 place: tile-place top-place
+route: tile-final top-final
 synth: tile-synth top-synth
 
 # tile
@@ -69,6 +72,8 @@ tile-grt: $(TILE)/6_grt.odb
 tile-route: $(TILE)/7_route.odb
 tile-final: $(TILE)/8_final.odb
 tile-abstract: $(TILE_LEF)
+tile-views: $(TILE_LEF)
+tile-gds: $(TILE)/final.gds
 
 $(TILE)/synth.v: $(RTL_FILES) $(TILE_SDC) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk
 	$(call stage,$^,$(call synth_command,cpr_tile,$(TILE),$(PACKAGES) $(TILE_RTL),,$(TILE_SDC),))
@@ -97,7 +102,7 @@ $(TILE)/7_route.odb: $(TILE)/6_grt.odb $(SCRIPTS)/route.tcl $(COMMON) $(TILE_SET
 $(TILE)/8_final.odb: $(TILE)/7_route.odb $(SCRIPTS)/final.tcl $(COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(call stage,$^,$(tile_env_corners) $(call pnr_command,$(SCRIPTS)/final.tcl,$(TILE)/logs/8_final.log))
 
-# one session for each corner, with only that corner's Liberty loaded
+# one session for each corner, with only that corner's Liberty loaded, and no driving cell in the SDC
 $(TILE_LEF): $(TILE)/$(ABSTRACT_STAGE).odb $(SCRIPTS)/abstract.tcl $(COMMON) $(TILE_SDC)
 	$(call stage,$^,$(foreach corner,$(CORNERS),\
 	  $(call layout_env,cpr_tile,$(TILE),$(TILE_SDC),,$(corner_libs_$(corner))) \
@@ -111,6 +116,12 @@ top-pdn: $(TOP)/2_pdn.odb
 top-scan: $(TOP)/3_scan.odb
 top-place: $(TOP)/4_place.odb
 top-gpl: top-place
+top-cts: $(TOP)/5_cts.odb
+top-grt: $(TOP)/6_grt.odb
+top-route: $(TOP)/7_route.odb
+top-final: $(TOP)/8_final.odb
+top-views: $(TOP_LEF)
+top-gds: $(TOP)/final.gds
 
 # The tile stays a black box in the top's synthesis, timed at its ports as the tile's own budgets are.
 $(TOP)/synth.v: $(RTL_FILES) $(TOP_SDC) $(SYNTH_SCRIPT) flow/kit.mk tools/tools.mk
@@ -127,6 +138,26 @@ $(TOP)/3_scan.odb: $(TOP)/2_pdn.odb $(SCRIPTS)/scan.tcl $(COMMON) $(TOP_SETTINGS
 
 $(TOP)/4_place.odb: $(TOP)/3_scan.odb $(SCRIPTS)/place.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(call stage,$^ $(call TILE_LIB,ss),$(top_env) $(call pnr_command,$(SCRIPTS)/place.tcl,$(TOP)/logs/4_place.log))
+
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(SCRIPTS)/cts.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(call stage,$^ $(foreach corner,ss ff,$(call TILE_LIB,$(corner))),\
+	  $(top_env_corners) $(call pnr_command,$(SCRIPTS)/cts.tcl,$(TOP)/logs/5_cts.log))
+
+$(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(SCRIPTS)/grt.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(call stage,$^,$(top_env_corners) $(call pnr_command,$(SCRIPTS)/grt.tcl,$(TOP)/logs/6_grt.log))
+
+$(TOP)/7_route.odb: $(TOP)/6_grt.odb $(SCRIPTS)/route.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(call stage,$^,$(top_env_corners) $(call pnr_command,$(SCRIPTS)/route.tcl,$(TOP)/logs/7_route.log))
+
+$(TOP)/8_final.odb: $(TOP)/7_route.odb $(SCRIPTS)/final.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+	$(call stage,$^,$(top_env_corners) $(call pnr_command,$(SCRIPTS)/final.tcl,$(TOP)/logs/8_final.log))
+
+# the top's own views, for the hand-off
+$(TOP_LEF): $(TOP)/8_final.odb $(SCRIPTS)/abstract.tcl $(COMMON) $(TOP_SDC)
+	$(call stage,$^ $(foreach corner,$(CORNERS),$(call TILE_LIB,$(corner))),$(foreach corner,$(CORNERS),\
+	  $(call layout_env,cpr_top,$(TOP),$(TOP_SDC),$(SRAM_LEFS) $(TILE_LEF),$(corner_libs_$(corner)) $(SRAM_LIBS) $(call TILE_LIB,$(corner))) \
+	  ABSTRACT_STAGE=8_final ABSTRACT_CORNER=$(corner) SDC_FOR_VIEWS=1 \
+	  $(call pnr_command,$(SCRIPTS)/abstract.tcl,$(TOP)/logs/abstract_$(corner).log) &&) true)
 
 # equivalence of the placed tile with its RTL, in functional mode and without the scan outputs
 tile-equiv: $(TILE)/equiv/pass
@@ -159,6 +190,54 @@ runs/cpr_tile-place.png: $(TILE)/4_place.odb $(SCRIPTS)/picture.tcl
 runs/cpr_top-place.png: $(TOP)/4_place.odb $(SCRIPTS)/picture.tcl
 	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)' PICTURE_DEF=$(TOP)/4_place.def PICTURE_PNG=$(abspath $@) \
 	  PICTURE_WIDTH=1600 $(call view_command,$(SCRIPTS)/picture.tcl,$(TOP)/logs/picture.log)
+
+# GDS: the routed DEF with the cells' layouts, in KLayout with the platform's layer map; the SRAMs are empty stubs
+CELL_GDS := $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+stream = klayout -zz -r $(SCRIPTS)/gds.py -rd design=$(1) -rd def_file=$(2)/final.def -rd lef_files='$(3)' \
+  -rd gds_files='$(4)' -rd layer_tech=$(LAYER_TECH) -rd allow_empty='fake.*' -rd output=$(2)/final.gds > $(2)/logs/gds.log 2>&1
+
+gds: $(TILE)/final.gds $(TOP)/final.gds
+$(TILE)/final.gds: $(TILE)/8_final.odb $(SCRIPTS)/gds.py
+	$(call stream,cpr_tile,$(TILE),$(TECH_LEF) $(CELL_LEFS),$(CELL_GDS))
+$(TOP)/final.gds: $(TOP)/8_final.odb $(TILE)/final.gds $(SCRIPTS)/gds.py
+	$(call stream,cpr_top,$(TOP),$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF),$(CELL_GDS) $(TILE)/final.gds)
+
+# hand-off: GDS, LEF, Liberty and SPEF at each corner, routed netlist and SDC of each level
+HANDOFF := build/handoff
+handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_LEF)
+	@for level in cpr_tile cpr_top; do \
+	  mkdir -p $(HANDOFF)/$$level && \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
+	  cp build/$$level/views/$$level.lef build/$$level/views/$$level.sdc $(HANDOFF)/$$level/ && \
+	  for corner in $(CORNERS); do \
+	    cp build/$$level/views/$${level}_$$corner.lib build/$$level/views/$${level}_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
+	  done || exit 1; \
+	done
+	ls -l $(HANDOFF)/*
+
+# routed pictures
+route-pictures: runs/cpr_tile-route.png runs/cpr_top-route.png
+runs/cpr_tile-route.png: $(TILE)/8_final.odb $(SCRIPTS)/picture.tcl
+	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS)' PICTURE_DEF=$(TILE)/final.def PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
+	  $(call view_command,$(SCRIPTS)/picture.tcl,$(TILE)/logs/route_picture.log)
+runs/cpr_top-route.png: $(TOP)/8_final.odb $(SCRIPTS)/picture.tcl
+	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)' PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(abspath $@) \
+	  PICTURE_WIDTH=1200 $(call view_command,$(SCRIPTS)/picture.tcl,$(TOP)/logs/route_picture.log)
+
+# sign-off: every level from its sources to GDS, the command at each level, tile first, then the project's own checks
+-include flow/checks.mk
+SIGNOFF_JOBS ?= 8
+signoff-tile: $(TILE)/final.gds $(TILE_LEF)
+	signoff run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/cpr_tile
+signoff-top: $(TOP)/final.gds
+	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cpr_top
+signoff: gds handoff
+	@status=0; \
+	$(MAKE) signoff-tile || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 clean-tile:
 	rm -rf $(TILE)

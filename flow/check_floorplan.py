@@ -122,7 +122,8 @@ def main():
     components = design["components"]
     macros = {name: component for name, component in components.items()
               if component["master"] == "cpr_tile" or component["master"].startswith("fake")}
-    cells = {name: component for name, component in components.items() if name not in macros}
+    cells = {name: component for name, component in components.items()
+             if name not in macros and not component["master"].startswith("FILLER")}
     unplaced = [name for name, component in components.items() if component["x"] is None]
     checker.check("placed", not unplaced, f"{len(unplaced)} unplaced of {len(components)}")
     if unplaced:

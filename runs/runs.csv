@@ -6,3 +6,5 @@ cpr_top-growth-15,cpr_top,4_place,33.7,0.0,,,,4584.7,36069
 cpr_top-growth-36,cpr_top,4_place,46.6,0.0,33.4,,,4635.4,37050
 cpr_top-sram-check-derate,cpr_top,4_place,21.6,0.0,20.2,0,,4602.4,36650
 cpr_tile-equiv,cpr_tile,4_place (equivalence proved),10.1,0.0,35.2,0,,3478.1,26932
+cpr_tile-route,cpr_tile,8_final and GDS (sign-off FAIL: electrical),14.8,0.0,10.7,0,0,3505.6,27088
+cpr_tile-scan-enable,cpr_tile,8_final and GDS (sign-off PASS),14.3,0.0,12.6,0,0,3515.2,27214

@@ -1,4 +1,4 @@
-# Hand-off views of a level: its LEF, and Liberty for one corner per session
+# Hand-off views of a level: its LEF, and Liberty and SPEF for one corner per session
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -7,10 +7,19 @@ set corner $::env(ABSTRACT_CORNER)
 set views $out/views
 file mkdir $views
 
-read_stage $stage
-estimate_parasitics -placement
+# a placed stage is timed on estimates, a routed one on its extracted wires
+if {$stage eq "4_place"} {
+  read_stage $stage
+  estimate_parasitics -placement
+} else {
+  read_clocked_stage $stage
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $views/${design}_$corner.spef
+  read_spef $views/${design}_$corner.spef
+}
 
 write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_sdc $views/$design.sdc
 }

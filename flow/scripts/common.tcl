@@ -73,7 +73,7 @@ proc report_stage {stage} {
   set flavours {L 0 R 0 SL 0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} continue
     incr cells
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {

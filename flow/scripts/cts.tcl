@@ -26,12 +26,47 @@ foreach inst [$block getInsts] {
 # tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew
 
-# each SRAM clock pin joins the leaf net of the nearest register
+# each SRAM clock pin joins the leaf net of the nearest register on an ungated branch
+# A leaf behind a clock gate would stop the SRAM's clock whenever that stage idles, so gated leaves are skipped.
+proc ungated_clock {net} {
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return [expr {[llength [$net getBTerms]] > 0}]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+
 set registers {}
+set free_leaves [dict create]
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set leaf [[$inst findITerm CLK] getNet]
+  if {![dict exists $free_leaves [$leaf getName]]} {
+    dict set free_leaves [$leaf getName] [ungated_clock $leaf]
+  }
+  if {[dict get $free_leaves [$leaf getName]]} {
     lappend registers $inst
   }
+}
+if {[llength $registers] == 0} {
+  error "no register sits on an ungated clock leaf"
 }
 set hung [open $out/reports/5_cts.sram_clocks.txt w]
 foreach iterm $sram_clocks {
@@ -61,7 +96,8 @@ report_clock_skew > $out/reports/5_cts.skew.rpt
 report_stage 5_cts_tree
 
 # repair: setup at the slow corner, hold at both
-repair_design
+# scan_en is held by case analysis, which would leave it unbuffered, and the margin covers the extracted wires
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

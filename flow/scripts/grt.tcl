@@ -11,7 +11,8 @@ estimate_parasitics -global_routing
 report_stage 6_grt_first
 
 # repair on the routes' wires
-repair_design
+# scan_en is held by case analysis, which would leave it unbuffered, and the margin covers the extracted wires
+repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

@@ -14,7 +14,10 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -route_args [list -output_drc $out/reports/7_route.drc.rpt]
 check_antennas -report_file $out/reports/7_route.antenna.rpt
 
-set ::drc_count [detailed_route -check_only -output_drc $out/reports/7_route.drc.rpt]
+detailed_route -check_only -output_drc $out/reports/7_route.drc.rpt
+set report [open $out/reports/7_route.drc.rpt]
+set ::drc_count [regexp -all -line {^\s*violation type} [read $report]]
+close $report
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_stage 7_route
 report_route 7_route

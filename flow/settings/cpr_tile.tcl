@@ -43,7 +43,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
 
 # repair after the tree, slow and fast corners loaded
+set slew_margin 15
 set hold_margin 10
 
 # routing and fill
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Supply feed points of the top: bumps at a fixed pitch over the die, each fed onto the M9 straps under its pad."""
+
+import argparse
+import re
+
+
+def stripes(def_path, layer):
+    """Centre x (um) of each vertical stripe on the layer, by net, and the die's size."""
+    text = open(def_path).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
+    section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+    found = {}
+    for block in re.split(r"\n\s*- ", section)[1:]:
+        net = block.split()[0]
+        for x0, y0, x1, y1 in re.findall(rf"{layer} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", block):
+            if x0 == x1:
+                found.setdefault(net, set()).add(int(x0) / units)
+    return {net: sorted(xs) for net, xs in found.items()}, die
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--layer", default="M9")
+    parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of one rail, um")
+    parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
+    parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
+    args = parser.parse_args()
+
+    straps, (x_min, y_min, x_max, y_max) = stripes(args.def_path, args.layer)
+    for net in args.nets:
+        if not straps.get(net):
+            raise SystemExit(f"no {args.layer} stripes on {net}")
+
+    # columns every half pitch, alternating between the rails, rows every pitch, both centred on the die
+    half = args.pitch / 2
+    columns = round((x_max - x_min) / half)
+    rows = round((y_max - y_min) / args.pitch)
+    x_first = (x_min + x_max) / 2 - (columns - 1) * half / 2
+    y_first = (y_min + y_max) / 2 - (rows - 1) * args.pitch / 2
+
+    print(f"# written by flow/power_sources.py: {columns} bump columns {half:g} um apart, alternating "
+          f"{args.nets[0]} and {args.nets[1]}, {rows} rows {args.pitch:g} um apart, {args.pad:g} um pads")
+    for rail, net in enumerate(args.nets):
+        points = []
+        for column in range(rail, columns, 2):
+            x = x_first + column * half
+            under = [s for s in straps[net] if abs(s - x) <= args.pad / 2]
+            if not under:
+                under = [min(straps[net], key=lambda s: abs(s - x))]
+            for row in range(rows):
+                y = y_first + row * args.pitch
+                points.extend((s, y) for s in under)
+        body = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
+        print(f"sources.{net} = [{body}]")
+
+
+if __name__ == "__main__":
+    main()
