@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of one rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
+    parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a strap under a pad, um")
     parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
     args = parser.parse_args()
 
@@ -52,7 +53,10 @@ def main():
                 under = [min(straps[net], key=lambda s: abs(s - x))]
             for row in range(rows):
                 y = y_first + row * args.pitch
-                points.extend((s, y) for s in under)
+                # the pad touches each strap along its whole width, so the strap is fed at points across it
+                steps = int(args.pad // args.step)
+                for s in under:
+                    points.extend((s, y - args.pad / 2 + (k + 0.5) * args.pad / steps) for k in range(steps))
         body = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         print(f"sources.{net} = [{body}]")
 

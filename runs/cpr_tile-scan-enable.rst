@@ -43,3 +43,8 @@ Not judged by the sign-off: flat timing of the tile inside the top, and the
 final utilization against the floorplan's window (52.8% against 54% to 58%).
 The tile grew only 5% from its scan netlist to the final database, against
 the 12% allowed, so the floorplan check fails low.
+
+The GDS is now streamed without dates, so an unchanged layout gives the same
+file and the top's ``levels`` check finds the tile's passing run on it. The
+tile was signed off once more on that file (``cpr_tile-gds-stable``), with
+the same figures and verdict.

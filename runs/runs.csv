@@ -8,3 +8,7 @@ cpr_top-sram-check-derate,cpr_top,4_place,21.6,0.0,20.2,0,,4602.4,36650
 cpr_tile-equiv,cpr_tile,4_place (equivalence proved),10.1,0.0,35.2,0,,3478.1,26932
 cpr_tile-route,cpr_tile,8_final and GDS (sign-off FAIL: electrical),14.8,0.0,10.7,0,0,3505.6,27088
 cpr_tile-scan-enable,cpr_tile,8_final and GDS (sign-off PASS),14.3,0.0,12.6,0,0,3515.2,27214
+cpr_tile-gds-stable,cpr_tile,8_final and GDS (sign-off PASS),14.3,0.0,12.6,0,0,3515.2,27214
+cpr_tile-outline,cpr_tile,8_final and GDS (sign-off PASS),17.4,0.0,10.1,0,0,3529.5,27201
+cpr_top-route,cpr_top,8_final and GDS (sign-off FAIL: lvs clocks equiv rtl ir),30.6,0.0,11.1,0,0,4828.2,38663
+cpr_top-outline,cpr_top,8_final and GDS (sign-off FAIL: ir drc),18.6,0.0,10.4,0,2396,4896.5,39369

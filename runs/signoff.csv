@@ -4,15 +4,32 @@ cpr_tile,bench_latency_cycles,20
 cpr_tile,bench_steady_end_ns,1457.61
 cpr_tile,bench_steady_start_ns,47.05
 cpr_tile,bench_symbols_per_cycle,16
-cpr_tile,cell_area_um2,3492.89
-cpr_tile,core_area_um2,6661.78
-cpr_tile,die_area_um2,6816.79
+cpr_tile,cell_area_um2,3508.08
+cpr_tile,core_area_um2,6275.35
+cpr_tile,die_area_um2,6426.05
 cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
-cpr_tile,hold_slack_ns,0.012343
+cpr_tile,hold_slack_ns,0.009742
 cpr_tile,period_ns,0.941
-cpr_tile,power_mw,17.9226
-cpr_tile,setup_slack_ns,0.020865
+cpr_tile,power_mw,17.9815
+cpr_tile,setup_slack_ns,0.023692
 cpr_tile,synth_cells,24457
 cpr_tile,timed_endpoints,9274
-cpr_tile,wire_length_um,112756
+cpr_tile,wire_length_um,113059
+cpr_top,bench_cycles,1554
+cpr_top,bench_latency_cycles,20
+cpr_top,bench_steady_end_ns,1457.61
+cpr_top,bench_steady_start_ns,47.05
+cpr_top,bench_symbols_per_cycle,16
+cpr_top,cell_area_um2,4788.57
+cpr_top,core_area_um2,71668.7
+cpr_top,die_area_um2,72288.8
+cpr_top,excepted_endpoints,0
+cpr_top,exceptions,2
+cpr_top,hold_slack_ns,0.010252
+cpr_top,period_ns,0.941
+cpr_top,power_mw,217.678
+cpr_top,setup_slack_ns,0.023628
+cpr_top,synth_cells,21619
+cpr_top,timed_endpoints,23062
+cpr_top,wire_length_um,397177

@@ -87,6 +87,34 @@ foreach iterm $sram_clocks {
 }
 close $hung
 
+# An SRAM clock pin loads 25 fF, which slows the leaf's edges at its registers, so each SRAM gets a buffer of its own
+# at the leaf's level: fed from the net ahead of the leaf's buffer, with a delay close to that buffer's.
+set sram_pins [dict create]
+foreach iterm $sram_clocks {
+  dict lappend sram_pins [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $sram_pins {
+  set leaf [[lindex $pins 0] getNet]
+  set feed $leaf
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} {
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set feed [$input getNet]
+        }
+      }
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  insert_buffer -buffer_cell $sram_clock_buffer -location [list [um $pin_x] [um $pin_y]] \
+    -load_pins [lmap iterm $pins { get_pins $name/[[$iterm getMTerm] getName] }] \
+    -buffer_name sram_clock -net_name sram_clock
+}
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints
@@ -98,6 +126,31 @@ report_stage 5_cts_tree
 # repair: setup at the slow corner, hold at both
 # scan_en is held by case analysis, which would leave it unbuffered, and the margin covers the extracted wires
 repair_design -case_ports -slew_margin $slew_margin
+
+# scan_en tree
+# The layout timer reports no slew on a net held by case analysis, but sign-off does, so every buffer and inverter
+# behind the port is sized up by rule and then kept as it is.
+set db [ord::get_db]
+set nets [list [[$block findBTerm scan_en] getNet]]
+set sized 0
+while {[llength $nets] > 0} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^(INV|BUF)x\w+_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind vt]} continue
+    $inst swapMaster [$db findMaster [dict get $scan_enable_cells $kind]_ASAP7_75t_$vt]
+    set_dont_touch [get_cells [$inst getName]]
+    incr sized
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+puts "scan_en: $sized buffers and inverters sized up"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement

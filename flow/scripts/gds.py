@@ -18,7 +18,6 @@ technology = pya.Technology()
 technology.load(layer_tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
-options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_placement_blockages = False
 options.lefdef_config.produce_regions = False
 
@@ -37,6 +36,36 @@ merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.Ov
 for gds in gds_files:
     layout.read(gds, merge)
 
+# Blocks placed mirrored or turned are put back where the DEF has them: the LEF and DEF reader offsets such an
+# instance by the size of the cell that it finds, which is empty for a block whose layout is merged later.
+orientations = {"N": pya.DTrans.R0, "S": pya.DTrans.R180, "W": pya.DTrans.R90, "E": pya.DTrans.R270,
+                "FN": pya.DTrans.M90, "FS": pya.DTrans.M0, "FW": pya.DTrans.M45, "FE": pya.DTrans.M135}
+blocks = {}
+for lef in lef_files:
+    text = open(lef).read()
+    for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+        if re.search(r"CLASS BLOCK", body) and size:
+            blocks[name] = (float(size.group(1)), float(size.group(2)))
+def_text = open(def_file).read()
+units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", def_text).group(1))
+places = {}
+for name, master, x, y, orient in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\w+)",
+                                             def_text, re.M):
+    if master in blocks:
+        places[name.replace("\\", "")] = (master, int(x) / units, int(y) / units, orient)
+moved = 0
+for instance in top.each_inst():
+    name = instance.property(1)
+    if name is None or str(name).replace("\\", "") not in places:
+        continue
+    master, x, y, orient = places[str(name).replace("\\", "")]
+    turn = pya.DTrans(orientations[orient])
+    box = turn * pya.DBox(0, 0, *blocks[master])
+    instance.dcplx_trans = pya.DCplxTrans(pya.DTrans(pya.DVector(x - box.left, y - box.bottom)) * turn)
+    moved += 1
+print(f"{moved} blocks placed as in the DEF")
+
 # every cell under the top must have a layout, except the SRAM stubs
 used = set(top.called_cells())
 empty = sorted(layout.cell(index).name for index in used
@@ -51,5 +80,8 @@ if missing:
 result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
-result.write(output)
+# no dates in the file, so that an unchanged layout streams to the same bytes and keeps its sign-off
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+result.write(output, save)
 print(f"wrote {output}: {len(list(result.each_cell()))} cells")

@@ -9,7 +9,7 @@ set min_clock_layer M4
 
 # floorplan: final standard-cell area over core area, and the growth from the scan netlist to it
 set utilization 0.56
-set growth 0.12
+set growth 0.055
 
 # floorplan: the tile's outline follows from a 2:1 die of four tile rows, each with its channel, around the spine
 set spine_first_cut 50.0
@@ -44,6 +44,7 @@ set clock_max_skew 20
 
 # repair after the tree, slow and fast corners loaded
 set slew_margin 15
+set scan_enable_cells {INV INVx6 BUF BUFx6f}
 set hold_margin 10
 
 # routing and fill

@@ -9,7 +9,7 @@ set min_clock_layer M4
 
 # floorplan: final standard-cell area over the spine's placeable area, and the growth from the scan netlist to it
 set utilization 0.52
-set growth 0.36
+set growth 0.305
 
 # floorplan: four tile rows, each with a channel on its north side, tiles west (N) and east (FN) of the spine
 set tile_rows 4
@@ -49,9 +49,11 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
+set sram_clock_buffer BUFx8_ASAP7_75t_SL
 
 # repair after the tree, slow and fast corners loaded
 set slew_margin 15
+set scan_enable_cells {INV INVx6 BUF BUFx6f}
 set hold_margin 10
 
 # routing and fill
