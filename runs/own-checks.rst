@@ -90,3 +90,27 @@ counts, not timing. The flat timing session reads each level's one SPEF at
 both corners. The test run on the placed databases, without SPEF and with
 ideal clocks, failed hold by 14.7 ps at FF on SRAM inputs, which the final
 databases no longer show.
+
+Final databases at the frozen outline
+-------------------------------------
+
+``make own-checks CHECK_STAGE=8_final`` was run again on the final
+databases of commit 9ed49ad, after the SRAM clock pins had moved to ungated
+leaves with their own buffers. Every check passes but one:
+
+========================  ===========================================================
+Check                     Result
+========================  ===========================================================
+scan shift                2 tile chains of 1,094; 16 top chains of 1,409 or 1,410
+flat timing               func SS setup +14.1 ps, FF hold +10.1 ps; shift passes
+unwrap                    U feeds back through logic only, closing in one period
+latency                   20 cycles, fixed, on the gate netlists (workload passes)
+four-state reset          RTL and gate netlists pass
+slice retention           272 of 272 in every tile
+floorplan, tile           pass, utilization 56.2%
+floorplan, top            FAIL: one gate (remap17343) at a channel mouth
+========================  ===========================================================
+
+The workload and reset simulations of the gate netlists, which failed on
+the first final databases, now pass: the SRAMs no longer miss writes behind
+closed clock gates. The channel miss is listed in signoff/pending.
