@@ -48,7 +48,7 @@ The causes, and what the next run does about each:
   delay-line files.
 
 =============================  =========================  ========================
-Figure                         flow (laypnr)              sign-off
+Figure                         flow                       sign-off
 =============================  =========================  ========================
 setup slack, slow corner       +30.6 ps                   met (slack check passed)
 worst hold                     +11.1 ps                   met

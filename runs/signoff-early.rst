@@ -41,7 +41,7 @@ Rerun with the port entries
 ---------------------------
 
 The configurations then gained a ``[[timing.port]]`` entry for every port
-that the SDC constrains (at the tile, the 565 ps budgets of doc/plan.rst
+that the SDC constrains (at the tile, the 565 ps budgets of the specification,
 "Timing budgets"; at the top, ``rst_n``, ``scan_en``, the scan ends and the
 stream ports in the shift mode), and the tile's configuration stopped naming
 the clock gate as a macro. The same placed databases (commit 294035f) then
