@@ -203,17 +203,87 @@ $(TILE)/final.gds: $(TILE)/8_final.odb $(SCRIPTS)/gds.py
 $(TOP)/final.gds: $(TOP)/8_final.odb $(TILE)/final.gds $(SCRIPTS)/gds.py
 	$(call stream,cpr_top,$(TOP),$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF),$(CELL_GDS) $(TILE)/final.gds)
 
-# hand-off: GDS, LEF, Liberty and SPEF at each corner, routed netlist and SDC of each level
+# hand-off: GDS, LEF, Liberty and SPEF at each corner, final netlist and the SDC of each mode, for both levels
 HANDOFF := build/handoff
-handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_LEF)
-	@for level in cpr_tile cpr_top; do \
+HANDOFF_LEVELS := cpr_tile cpr_top
+HANDOFF_MODES := func shift
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),build/$(level)/views/$(level)_$(mode).sdc))
+PORT_TIMING = $(TOP)/views/port_timing_$(1).tsv
+
+# largest difference allowed between the top's Liberty and its own timing at a stream port
+# The setup and hold tables are read at their zero-slew corner. The clock-to-output tables have four or five loads
+# from 2 to 92 fF, and reading them at 10 fF by straight lines is off by up to 7 ps at SS, about 1.3%.
+VIEW_TOLERANCE_PS := 2
+VIEW_TOLERANCE_PCT := 2
+
+.PHONY: handoff-sdc handoff-views
+handoff-sdc: $(HANDOFF_SDCS)
+handoff-views: $(HANDOFF)/view-check.txt
+
+# The project SDC sources the sign-off helper, which a chip team lacks, so each mode is replayed on the final
+# database with the helper's calls resolved. The file must pass the check and time the database exactly as the
+# project SDC does before it takes the target's name.
+# handoff_sdc_recipe: $(1) layout environment of the level at the slow and fast corners, $(2) the level's folder
+handoff_sdc_recipe = mkdir -p $(@D) && \
+  $(1) HANDOFF_MODE=$* HANDOFF_HELPER=$(SIGNOFF_SDC_DIR)/sdc.tcl HANDOFF_SDC=$@.new \
+    $(call pnr_command,$(SCRIPTS)/handoff_sdc.tcl,$(2)/logs/handoff_sdc_$*.log) && \
+  tclsh flow/check_sdc.tcl $@.new && \
+  $(1) HANDOFF_MODE=$* REPLAY_OUT=$@.project \
+    $(call pnr_command,$(SCRIPTS)/sdc_replay.tcl,$(2)/logs/sdc_replay_project_$*.log) && \
+  $(1) FLOW_SDC=$@.new HANDOFF_MODE=$* REPLAY_OUT=$@.replay \
+    $(call pnr_command,$(SCRIPTS)/sdc_replay.tcl,$(2)/logs/sdc_replay_handoff_$*.log) && \
+  diff $@.project $@.replay && mv $@.new $@
+
+$(TILE)/views/cpr_tile_%.sdc: $(TILE)/8_final.odb $(TILE_SDC) $(SCRIPTS)/handoff_sdc.tcl $(SCRIPTS)/sdc_replay.tcl \
+  flow/check_sdc.tcl
+	$(call handoff_sdc_recipe,$(tile_env_corners),$(TILE))
+
+$(TOP)/views/cpr_top_%.sdc: $(TOP)/8_final.odb $(TILE_LEF) $(TOP_SDC) $(SCRIPTS)/handoff_sdc.tcl \
+  $(SCRIPTS)/sdc_replay.tcl flow/check_sdc.tcl
+	$(call handoff_sdc_recipe,$(top_env_corners),$(TOP))
+
+# the top's own timing at its stream ports, one corner a session, against its Liberty at that corner
+$(TOP)/views/port_timing_%.tsv: $(TOP_LEF) $(TOP)/views/cpr_top_func.sdc $(SCRIPTS)/port_timing.tcl
+	@mkdir -p $(@D)
+	$(call layout_env,cpr_top,$(TOP),$(TOP_SDC),$(SRAM_LEFS) $(TILE_LEF),$(corner_libs_$*) $(SRAM_LIBS) $(call TILE_LIB,$*)) \
+	  PORT_CORNER=$* PORT_SDC=$(TOP)/views/cpr_top_func.sdc PORT_SPEF=$(TOP)/views/cpr_top_$*.spef PORT_TIMING=$@.new \
+	  $(call pnr_command,$(SCRIPTS)/port_timing.tcl,$(TOP)/logs/port_timing_$*.log)
+	mv $@.new $@
+
+$(HANDOFF)/view-check.txt: $(foreach corner,$(CORNERS),$(call PORT_TIMING,$(corner))) flow/check_views.py
+	@mkdir -p $(@D)
+	python3 flow/check_views.py --sdc $(TOP)/views/cpr_top_func.sdc --tolerance-ps $(VIEW_TOLERANCE_PS) \
+	  --tolerance-pct $(VIEW_TOLERANCE_PCT) --report $@.new \
+	  --corners $(foreach corner,$(CORNERS),$(corner):$(TOP)/views/cpr_top_$(corner).lib:$(call PORT_TIMING,$(corner)))
+	mv $@.new $@
+
+# The abstract blocks each layer in use over the whole die, so the top's LEF has its free M7 tracks opened.
+TOP_OPEN_LEF := $(TOP)/views/cpr_top.open.lef
+$(TOP_OPEN_LEF): $(TOP_LEF) $(TOP)/final.gds flow/lef_open_tracks.py
+	python3 flow/lef_open_tracks.py --lef $(TOP_LEF) --def $(TOP)/final.def --gds $(TOP)/final.gds --tech-lef $(TECH_LEF) \
+	  --layer M7 --out $@.new --report $(TOP)/views/m7_tracks.txt
+	mv $@.new $@
+
+handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_OPEN_LEF) $(HANDOFF_SDCS) $(HANDOFF)/view-check.txt \
+  flow/handoff_manifest.py
+	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) scripts records doc MANIFEST.tsv)
+	@for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level && \
-	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v && \
-	  cp build/$$level/views/$$level.lef build/$$level/views/$$level.sdc $(HANDOFF)/$$level/ && \
+	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	  for mode in $(HANDOFF_MODES); do cp build/$$level/views/$${level}_$$mode.sdc $(HANDOFF)/$$level/ || exit 1; done; \
 	  for corner in $(CORNERS); do \
 	    cp build/$$level/views/$${level}_$$corner.lib build/$$level/views/$${level}_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \
-	  done || exit 1; \
+	  done; \
 	done
+	cp $(TILE_LEF) $(HANDOFF)/cpr_tile/cpr_tile.lef
+	cp $(TOP_OPEN_LEF) $(HANDOFF)/cpr_top/cpr_top.lef
+	cp $(TOP)/views/m7_tracks.txt $(HANDOFF)/cpr_top/
+	mkdir -p $(HANDOFF)/scripts $(HANDOFF)/records $(HANDOFF)/doc
+	cp flow/slice_place.py $(TILE)/slice_place.tcl $(TILE)/slice_sites.csv $(HANDOFF)/scripts/
+	cp runs/*.rst runs/*.csv $(HANDOFF)/records/
+	cp doc/integration.rst doc/interface.rst $(HANDOFF)/doc/
+	tclsh flow/check_sdc.tcl $(HANDOFF)/*/*.sdc > $(HANDOFF)/sdc-check.txt || { cat $(HANDOFF)/sdc-check.txt; exit 1; }
+	python3 flow/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/MANIFEST.tsv
 	ls -l $(HANDOFF)/*
 
 # routed pictures
