@@ -1,0 +1,278 @@
+Archivolt-CPR integration
+=========================
+
+Archivolt-CPR is the carrier phase recovery block of one subcarrier on one
+polarization, and the chip carries eight instances. Each is an ASAP7 hard
+macro (``cpr_top``) clocked at 1.0625 GHz (941 ps). It takes 16 equalized
+symbols a cycle on its west edge and returns them derotated on its east
+edge 20 cycles later. Inside, eight tiles (``cpr_tile``) stand in two
+columns beside a north-south spine that holds the shared logic and six
+SRAMs. The tiles are merged into the block's GDS, so the chip places
+``cpr_top`` alone. Ports, packets and registers are given in the interface
+specification.
+
+Figures below name the run that produced them. ``cpr_top-outline`` and
+``cpr_tile-outline`` are the sign-off runs of the final databases (records
+in runs/), and ``handoff-views`` is the ``make handoff`` run recorded in
+runs/handoff-views.rst, which rebuilt those databases bit for bit. The
+block is not signed off: the power grid of the top misses its drop limit
+and the deck's width and spacing rules (see "Open items").
+
+Outline and orientation
+-----------------------
+
+The block is 389.718 x 185.490 um (``CLASS BLOCK``, origin at its
+south-west corner), and its LEF and GDS describe it placed as drawn (N).
+The M8 and M9 supply straps run east-west and north-south, so only the
+orientations N, FN, S and FS keep them on the chip's preferred directions.
+FN swaps the west and east edges, so the equalizer then faces the block's
+east edge. The rows below are for N.
+
+Pins
+----
+
+Every signal pin stands on the die edge, 0.070 to 0.084 um deep. The west
+and east pins sit at the mouths of the four channels that run along the
+north side of each tile row, so they come in four bands, one for each row.
+
+========  =========================================  ======  ====================================================
+Edge      Ports                                      Layers  Order and place
+========  =========================================  ======  ====================================================
+west      ``eq_data``, ``eq_valid``,                 M4, M6  row r (from the north) carries lanes 4r to 4r+3, in
+          ``eq_frame_start``, ``eq_config``                  bit order from south to north, about 0.077 um
+                                                             apart; bands at y = 40.86, 86.94, 133.02 and
+                                                             179.10 um, each 5.5 um tall; the north band starts
+                                                             with ``eq_valid``, ``eq_frame_start``, ``eq_config``
+east      ``dm_data``, ``dm_format``, ``dm_valid``,  M4, M6  the same bands; each lane is followed by its two
+          ``dm_frame_start``, ``dm_config``                  ``dm_format`` bits; the north band starts with
+                                                             ``dm_valid``, ``dm_frame_start``, ``dm_config``
+south     ``scan_in``, ``scan_out``, ``rst_n``,      M5      x = 163.356 to 226.380 um, about 1.85 um apart:
+          ``clk``, ``scan_en``                               the chains of the west tiles (0, 1, 4, 5, 8, 9, 12,
+                                                             13, each ``scan_in`` then ``scan_out``), then
+                                                             ``rst_n`` (193.020), ``clk`` (194.844),
+                                                             ``scan_en`` (196.716), then the east tiles' chains
+========  =========================================  ======  ====================================================
+
+Pins alternate between M4 and M6 along the west and east edges, so the
+chip's wires reach them on its horizontal layers. The pin list with exact
+shapes is the LEF.
+
+Stream interfaces
+-----------------
+
+The equalizer drives the ``eq_`` pins from the west, and the demapper stands
+east of the block across a channel. Both interfaces are registered inside
+the block. Their budgets count from the mean clock arrival at the block's
+registers, so they hold for a chip clock that reaches those registers
+together with the equalizer's and the demapper's (see "Clock").
+
+===========  ======================================================  =============
+Ports        Budget at SS                                            Load or drive
+===========  ======================================================  =============
+``eq_*``     data may arrive up to 376 ps after the clock at the     BUFx4 drive
+             registers, and must not change before it (0 ps)
+``dm_*``     470 ps for the wire across the east channel and the     10 fF a pin
+             demapper's input, counted from the clock at the
+             registers; the data changes no earlier than that clock
+===========  ======================================================  =============
+
+The 470 ps are the chip's share of a period of 941 ps, after 28 ps of
+setup uncertainty. The block uses the rest, and its paths to the ``dm_``
+pins still have 73 ps to spare at the slower corner (``handoff-views``,
+replay of the hand-off SDC). A chip timing run that uses the Liberty view sees the
+interface at the ``clk`` pin instead. The worst figures over all
+``eq_`` and ``dm_`` pins, with a sharp edge at every pin and 10 fF on each
+``dm_`` pin, are these (``handoff-views``, the top's own timing):
+
+======  =============  ============  =======================  =======================
+Corner  ``eq_`` setup  ``eq_`` hold  ``dm_`` clock-to-output  ``dm_`` clock-to-output
+                                     latest                   earliest
+======  =============  ============  =======================  =======================
+SS      160.7 ps       148.3 ps      586.5 ps                 412.6 ps
+TT      98.9 ps        121.9 ps      427.1 ps                 308.3 ps
+FF      71.2 ps        112.8 ps      338.4 ps                 247.9 ps
+======  =============  ============  =======================  =======================
+
+Each figure includes the 5% early and late derates of the block's own
+sign-off. The Liberty view's setup and hold tables already hold them, but
+its clock-to-output and clock-tree arcs do not: time the instance with
+``set_timing_derate -cell_delay`` at 0.95 early and 1.05 late, and with
+no check derate. With that, the view agrees with the block's own timing
+within 0.0 ps on setup and hold and within 7 ps (1.3%) on clock-to-output,
+where its tables are read between sparse load points
+(runs/handoff-views.rst).
+
+Routing over the block
+----------------------
+
+The block routes its signals on M1 to M7 and keeps M8 and M9 for power. On
+M7 (vertical, 0.064 um pitch) it uses two tracks of every three, 4,060 of
+6,090, so the third track is free for the chip's north-south routes. The
+free tracks stand at x = 0.144 + 0.192 k um (k = 0 to 2,029). The hand-off
+LEF opens them: its M7 obstruction covers the used tracks and every M7
+shape of the block, and leaves each free track a corridor 0.096 um wide,
+enough for a minimum-width wire at minimum spacing. Where the power grid's
+via stacks cross a free track, the corridor is closed over the stack.
+Those counts stand in the power-grid table below. M1 to M6, M8 and M9 are
+blocked over the whole die.
+
+Power
+-----
+
+Both supplies enter on M9: 37 VDD and 37 VSS straps, 1.6 um wide and
+running the full height, in pairs every 10.8 um (VSS from x = 0.74 um, VDD
+from 3.34 um). Under them an M8 mesh of the same width and pitch runs
+east-west, and stacked vias take both rails down to the tiles' M6 pins and
+the spine's M5 straps. The chip feeds the block from bumps over its M9
+straps. The drop analysis assumes the bump pattern below, and a chip that
+feeds the block otherwise must repeat that analysis.
+
+The specification allows a static drop of 3% on each rail: 2% in the top
+and 1% in the tile. The top's analysis loads each tile with that tile's own
+power in the sustained workload (17.98 mW at TT) and each SRAM with 3 mW.
+
+The power grid of the top is being reworked, so every figure in this table
+will change. It is the only table in this document that depends on the
+grid.
+
+============================================  ==========================================  ====================
+Power-grid figure (to be updated)             Value                                       Run
+============================================  ==========================================  ====================
+bumps assumed by the drop analysis            16 columns 25 um apart from x = 7.359 um,   ``cpr_top-outline``
+                                              alternating VDD and VSS, in 4 rows 50 um
+                                              apart from y = 17.745 um: 32 bumps a rail,
+                                              50 um apart, 16 um pads, each fed onto the
+                                              M9 straps of its rail under the pad
+M8 and M9 straps                              1.6 um every 10.8 um for each rail          ``cpr_top-outline``
+static drop, top (limit 2%)                   VDD 6.38% (44.7 mV), VSS 5.63% (39.4 mV),   ``cpr_top-outline``
+                                              missed
+static drop, tile (limit 1%)                  0.48% (3.39 mV)                             ``cpr_tile-outline``
+block power in the workload at TT             217.7 mW, eight tiles included              ``cpr_top-outline``
+grid DRC markers in the top                   2,396 (M6.W.2, M7.W.2, V6.S.1-2-3)          ``cpr_top-outline``
+free M7 tracks open over the whole height     1,455 of 2,030; the other 575 are closed    ``handoff-views``
+                                              over via stacks, and 98.7% of the free
+                                              tracks' length is open
+============================================  ==========================================  ====================
+
+Clock
+-----
+
+``clk`` is one pin on M5 at the south edge (x = 194.844 um). Every register
+takes the rising edge, and the block has no other clock. Its tree starts at
+a BUFx16f behind the pin, and its leaves reach the registers after the
+insertion delays below.
+
+=====================================  =========  =========  =========  =====================
+Figure                                 SS         TT         FF         Run
+=====================================  =========  =========  =========  =====================
+mean clock arrival at the registers    234.3 ps   181.5 ps   154.2 ps   ``cpr_top-outline``
+view's clock-tree path, min to max     207-261    159-203    134-171    ``handoff-views``
+minimum period in the view             922.4 ps   734.6 ps   643.0 ps   ``handoff-views``
+=====================================  =========  =========  =========  =====================
+
+The tree's skew is 19.5 ps, and the registers on port paths lie within
+8.9 ps of the mean arrival at every corner (limit 30 ps). The slowest clock
+pin edge at TT is 27.2 ps (limit 60 ps), all from ``cpr_top-outline``. The
+block's sign-off took 28 ps of setup and 8 ps of hold uncertainty, so the
+chip's jitter and its skew between the block and its neighbours must fit in
+those.
+
+The chip's clock tree must treat the ``clk`` pin as a sink with the block's
+insertion delay, as the block's own tree treats its tiles. The clock then
+reaches the pin about 234 ps (SS) ahead of the equalizer's and demapper's
+registers, and the block's registers together with them. The view's
+clock-tree arcs give the chip's tree builder these delays. The figures hold
+for a sharp edge at the pin. The pin loads 2.46 fF, and a 40 ps edge adds
+about 8 ps of insertion delay at SS.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, sampled on every rising edge, with
+the same budget as the ``eq_`` pins (376 ps). It is registered once inside
+with a copy for each tile row, and needs no synchronizer in the block, so
+the chip must deliver it synchronous to ``clk``. A reset flushes the
+pipeline: every valid, packet and response bit, the base and pilot
+counters, the decided phase and the window sums are cleared, the lane positions return to
+a frame start and the registers to their defaults. The tables (SRAMs) keep
+their contents, so after power-up the chip writes every table word in use
+before sending traffic.
+
+``dm_valid``, ``dm_config`` and ``dm_frame_start`` are 0 from the cycle
+after the first cycle with ``rst_n`` low until the first slot accepted after
+reset leaves. The first slot presented with ``rst_n`` high is accepted and
+leaves 20 cycles later. The interface specification, section "Reset",
+gives the rules for slots in flight.
+
+Scan
+----
+
+The block has full scan with muxed flops in 16 chains. Chain i runs from
+``scan_in[i]`` through the top and on through one tile (chains 2k and 2k+1
+through tile k) to ``scan_out[i]``. The chains are built from inverting
+flops, so a chain of odd length returns its data inverted.
+
+========================================================  =====================  ========
+Chains                                                    Flops (top + tile)     Output
+========================================================  =====================  ========
+0, 2, 4, 8, 10, 12                                        1,409 (315 + 1,094)    inverted
+1, 3, 5, 6, 7, 9, 11, 13, 14, 15                          1,410 (316 + 1,094)    true
+========================================================  =====================  ========
+
+The lengths were measured by a shift through every chain of the final gate
+netlist (runs/check-scan-cpr_top.txt). Shift runs at up to 100 MHz with
+``scan_en`` at 1, which also opens every clock gate. ``scan_in`` and
+``scan_out`` have 200 ps budgets, and ``scan_en`` has 376 ps. In
+functional use ``scan_en`` must be held at 0: the functional constraints
+set it so, and the equivalence proofs of the netlists assume it.
+
+SRAMs
+-----
+
+The six SRAMs are the platform's memory models (four fakeregfile_64x64, one
+fakeram_256x64, one fakeram7_256x32). They have a typical view only, so the
+block's timing gives their delays 10% and their setup and hold 10% in
+place of 5%, at every corner, and every figure that rests on them is an
+estimate. Their layouts are empty in the GDS (see "Open items").
+
+Views and corners
+-----------------
+
+``make handoff`` writes the hand-off into build/handoff/, one folder for
+each level, with a manifest of every file's size, SHA-256 and commit.
+
+==============================  =====================================================================
+File                            Content
+==============================  =====================================================================
+``cpr_top.gds``                 layout with the eight tiles merged
+``cpr_top.lef``                 abstract: pins, supply straps on M9, obstructions with the free M7
+                                tracks open
+``cpr_top_{ss,tt,ff}.lib``      timing view at each corner, written one corner a session without a
+                                driving cell on the ports
+``cpr_top_{ss,tt,ff}.spef``     parasitics; ASAP7 has one set of RC rules, so all three hold the same
+``cpr_top.v``                   final netlist, with the tiles as instances
+``cpr_top_{func,shift}.sdc``    constraints of each mode, with every value resolved and nothing sourced
+``cpr_tile.*``                  the same files for the tile, for reference (its LEF is not opened)
+``scripts/``                    the tile's bit-slice placement script and its generated placement
+``records/``                    the run records and tables
+==============================  =====================================================================
+
+The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT
+at 0.70 V and 25 C, FF at 0.77 V and 0 C. Sign-off timed the block in ``func`` and ``shift`` at
+all three (``cpr_top-outline``).
+
+Open items
+----------
+
+* The top's static drop is 6.38% on VDD and 5.63% on VSS against 2%, and
+  its power grid's via stacks leave 2,396 width and spacing markers. The
+  grid is being reworked, and the power-grid table will be updated.
+* The SRAMs have empty layouts in the GDS and typical-only timing, so the
+  GDS is not complete for tape-out, and every figure that rests on the SRAMs
+  is an estimate.
+* One gate rebuilt by repair stands at a channel mouth inside the top,
+  where the floorplan allows only repeaters.
+* The views' clock-to-output and clock-tree arcs carry no derate (see
+  "Stream interfaces").
+* The ASAP7 technology LEF has no antenna rules, so the pins carry no
+  antenna figures.
