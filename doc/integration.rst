@@ -77,12 +77,13 @@ Ports        Budget at SS                                            Load or dri
 ===========  ======================================================  =============
 
 The 470 ps are the chip's share of a period of 941 ps, after 28 ps of
-setup uncertainty. The block uses the rest, and its paths to the ``dm_``
-pins still have 73 ps to spare at the slower corner (``handoff-views``,
-replay of the hand-off SDC). A chip timing run that uses the Liberty view sees the
-interface at the ``clk`` pin instead. The worst figures over all
-``eq_`` and ``dm_`` pins, with a sharp edge at every pin and 10 fF on each
-``dm_`` pin, are these (``handoff-views``, the top's own timing):
+setup uncertainty. The block uses the rest, and its paths to the
+``dm_`` pins still have 73 ps to spare at the slower corner
+(``handoff-views``, replay of the hand-off SDC). A chip timing run that uses
+the Liberty view sees the interface at the ``clk`` pin instead. The worst
+figures over all ``eq_`` and ``dm_`` pins, with a sharp edge at every pin
+and 10 fF on each ``dm_`` pin, are these (``handoff-views``, the top's own
+timing):
 
 ======  =============  ============  =======================  =======================
 Corner  ``eq_`` setup  ``eq_`` hold  ``dm_`` clock-to-output  ``dm_`` clock-to-output
@@ -95,12 +96,12 @@ FF      71.2 ps        112.8 ps      338.4 ps                 247.9 ps
 
 Each figure includes the 5% early and late derates of the block's own
 sign-off. The Liberty view's setup and hold tables already hold them, but
-its clock-to-output and clock-tree arcs do not: time the instance with
+its clock-to-output arcs do not: time the instance with
 ``set_timing_derate -cell_delay`` at 0.95 early and 1.05 late, and with
 no check derate. With that, the view agrees with the block's own timing
 within 0.0 ps on setup and hold and within 7 ps (1.3%) on clock-to-output,
 where its tables are read between sparse load points
-(runs/handoff-views.rst).
+(runs/handoff-views.rst). The view's clock-tree arcs were not compared.
 
 Routing over the block
 ----------------------
@@ -129,7 +130,8 @@ feeds the block otherwise must repeat that analysis.
 
 The specification allows a static drop of 3% on each rail: 2% in the top
 and 1% in the tile. The top's analysis loads each tile with that tile's own
-power in the sustained workload (17.98 mW at TT) and each SRAM with 3 mW.
+power in the sustained workload (17.98 mW at TT) and each SRAM with 3 mW,
+and the block as a whole takes 217.7 mW (``cpr_top-outline``).
 
 The power grid of the top is being reworked, so every figure in this table
 will change. It is the only table in this document that depends on the
@@ -147,7 +149,6 @@ M8 and M9 straps                              1.6 um every 10.8 um for each rail
 static drop, top (limit 2%)                   VDD 6.38% (44.7 mV), VSS 5.63% (39.4 mV),   ``cpr_top-outline``
                                               missed
 static drop, tile (limit 1%)                  0.48% (3.39 mV)                             ``cpr_tile-outline``
-block power in the workload at TT             217.7 mW, eight tiles included              ``cpr_top-outline``
 grid DRC markers in the top                   2,396 (M6.W.2, M7.W.2, V6.S.1-2-3)          ``cpr_top-outline``
 free M7 tracks open over the whole height     1,455 of 2,030; the other 575 are closed    ``handoff-views``
                                               over via stacks, and 98.7% of the free
@@ -162,13 +163,14 @@ takes the rising edge, and the block has no other clock. Its tree starts at
 a BUFx16f behind the pin, and its leaves reach the registers after the
 insertion delays below.
 
-=====================================  =========  =========  =========  =====================
-Figure                                 SS         TT         FF         Run
-=====================================  =========  =========  =========  =====================
-mean clock arrival at the registers    234.3 ps   181.5 ps   154.2 ps   ``cpr_top-outline``
-view's clock-tree path, min to max     207-261    159-203    134-171    ``handoff-views``
-minimum period in the view             922.4 ps   734.6 ps   643.0 ps   ``handoff-views``
-=====================================  =========  =========  =========  =====================
+=====================================  ==============  ==============  ==============  =====================
+Figure                                 SS              TT              FF              Run
+=====================================  ==============  ==============  ==============  =====================
+mean clock arrival at the registers    234.3 ps        181.5 ps        154.2 ps        ``cpr_top-outline``
+shortest clock-tree path, rising edge  207 ps          159 ps          134 ps          ``handoff-views``
+longest clock-tree path, rising edge   261 ps          203 ps          171 ps          ``handoff-views``
+minimum period in the view             922.4 ps        734.6 ps        643.0 ps        ``handoff-views``
+=====================================  ==============  ==============  ==============  =====================
 
 The tree's skew is 19.5 ps, and the registers on port paths lie within
 8.9 ps of the mean arrival at every corner (limit 30 ps). The slowest clock
@@ -188,13 +190,13 @@ about 8 ps of insertion delay at SS.
 Reset
 -----
 
-``rst_n`` is synchronous and active low, sampled on every rising edge, with
-the same budget as the ``eq_`` pins (376 ps). It is registered once inside
-with a copy for each tile row, and needs no synchronizer in the block, so
-the chip must deliver it synchronous to ``clk``. A reset flushes the
+``rst_n`` is synchronous and active low, sampled on every rising edge, and
+registered once inside with a copy for each tile row. The block has no
+synchronizer on it, so the chip must drive it from a register on ``clk``,
+within the same budget as the ``eq_`` pins (376 ps). A reset flushes the
 pipeline: every valid, packet and response bit, the base and pilot
-counters, the decided phase and the window sums are cleared, the lane positions return to
-a frame start and the registers to their defaults. The tables (SRAMs) keep
+counters, the decided phase and the window sums are cleared, the lane
+positions return to a frame start and the registers to their defaults. The tables (SRAMs) keep
 their contents, so after power-up the chip writes every table word in use
 before sending traffic.
 
@@ -258,8 +260,8 @@ File                            Content
 ==============================  =====================================================================
 
 The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT
-at 0.70 V and 25 C, FF at 0.77 V and 0 C. Sign-off timed the block in ``func`` and ``shift`` at
-all three (``cpr_top-outline``).
+at 0.70 V and 25 C, FF at 0.77 V and 0 C. Sign-off timed the block in
+``func`` and ``shift`` at all three (``cpr_top-outline``).
 
 Open items
 ----------
@@ -272,7 +274,8 @@ Open items
   is an estimate.
 * One gate rebuilt by repair stands at a channel mouth inside the top,
   where the floorplan allows only repeaters.
-* The views' clock-to-output and clock-tree arcs carry no derate (see
-  "Stream interfaces").
+* The views' clock-to-output arcs carry no derate (see "Stream
+  interfaces"), and their clock-tree arcs were not compared with the
+  block's own timing.
 * The ASAP7 technology LEF has no antenna rules, so the pins carry no
   antenna figures.
