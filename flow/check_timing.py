@@ -29,27 +29,31 @@ def source_lines(summary, levels=("top_spef", "tile_spef")):
     return lines
 
 
-def annotation(log):
-    """Counts of unannotated drivers in a session log, and the kinds of their output pins."""
-    if not log.is_file():
-        return "no session log"
-    counts = []
-    pins = []
-    listing = False
-    for line in log.read_text(errors="replace").splitlines():
-        match = re.match(r"^Found (\d+) (unannotated|partially unannotated) drivers", line)
-        if match:
-            counts.append(f"{match.group(1)} {match.group(2)} drivers")
-            listing = match.group(2) == "unannotated"
-        elif listing and line.startswith(" "):
-            pins.append(line.strip())
+def annotation(path):
+    """Counts and pins of the timer's annotation report; any line of another form is a problem."""
+    if not path.is_file():
+        return None, None, {}, [f"no annotation report {path}"]
+    problems = []
+    counts = {}
+    listed = {"unannotated": [], "partially unannotated": []}
+    section = None
+    for number, line in enumerate(path.read_text(errors="replace").splitlines(), 1):
+        header = re.fullmatch(r"Found (\d+) (unannotated|partially unannotated) drivers\.", line)
+        if header and header.group(2) not in counts:
+            section = header.group(2)
+            counts[section] = int(header.group(1))
+        elif section and re.fullmatch(r" \S+", line):
+            listed[section].append(line.strip())
+        elif section == "partially unannotated" and re.fullmatch(r"  \S+", line):
+            pass
         else:
-            listing = False
-    text = ", ".join(counts) or "no annotation report"
-    if pins:
-        kinds = sorted({pin.rsplit("/", 1)[-1] for pin in pins})
-        text += f" (output pins {' '.join(kinds[:8])}; listed in {log})"
-    return text
+            problems.append(f"unparsed line {number} of {path}: {line!r}")
+    for kind in listed:
+        if kind not in counts:
+            problems.append(f"no count of {kind} drivers in {path}")
+        elif counts[kind] != len(listed[kind]):
+            problems.append(f"{path} counts {counts[kind]} {kind} drivers and lists {len(listed[kind])}")
+    return counts.get("unannotated"), counts.get("partially unannotated"), listed, problems
 
 
 def flat(arguments):
@@ -66,22 +70,34 @@ def flat(arguments):
                 summary = read_summary(path)
                 figures = [float(summary[name]) for name in FIGURES]
                 tiles = int(summary["tiles"])
+                missing = int(summary["missing_drivers"])
+                opened = int(summary["open_drivers"])
                 if "done" not in summary:
                     raise ValueError("the session ended early")
             except (OSError, KeyError, ValueError) as error:
                 failures.append(f"{mode} {corner}: could not run ({error})")
-                rows.append(f"{mode:<6} {corner:<6} {'no result':>46}  FAIL")
+                rows.append(f"{mode:<6} {corner:<6} {'no result':>60}  FAIL")
                 continue
             first = first or summary
-            log = path.with_suffix(".log")
-            notes.append(f"{mode} {corner}: {annotation(log)}")
             missed = [name for name, value in zip(FIGURES, figures) if value < 0]
             if tiles != arguments.tiles:
                 missed.append(f"{tiles} tiles linked")
+            unannotated, partial, listed, problems = annotation(path.with_suffix(".annotation.rpt"))
+            missed.extend(problems)
+            for count, kind, text in ((unannotated, "unannotated", "without parasitics"),
+                                      (partial, "partially unannotated", "with parasitics in part")):
+                if count:
+                    pins = listed[kind]
+                    missed.append(f"{count} drivers {text} ({' '.join(pins[:3])}{' ...' if len(pins) > 3 else ''})")
             if missed:
                 failures.append(f"{mode} {corner}: {', '.join(missed)}")
+            notes.append(f"{mode} {corner}: {missing} drivers missing from the SPEF, {opened} of them without load "
+                         f"(output pins {summary.get('open_pins', 'none')}) given a net of zero capacitance; "
+                         f"{'?' if unannotated is None else unannotated} unannotated and "
+                         f"{'?' if partial is None else partial} partially annotated drivers left")
             rows.append(f"{mode:<6} {corner:<6} " + " ".join(f"{value:>10.1f}" for value in figures)
-                        + f"  {tiles:>5}  {'FAIL' if missed else 'pass'}")
+                        + f"  {tiles:>5}  {'?' if unannotated is None else unannotated:>11}"
+                        + f"  {'FAIL' if missed else 'pass'}")
             worst = [entry for entry in summary["path"] if entry[0] == "max"][:3] + \
                 [entry for entry in summary["path"] if entry[0] == "min"][:3]
             for kind, slack, start, end in worst:
@@ -93,7 +109,7 @@ def flat(arguments):
         lines.extend(source_lines(first))
     lines.append("")
     lines.append(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} "
-                 f"{'hold TNS':>10}  {'tiles':>5}  result")
+                 f"{'hold TNS':>10}  {'tiles':>5}  {'unannotated':>11}  result")
     lines.extend(rows)
     lines.append("")
     lines.append("Parasitic annotation")

@@ -118,7 +118,7 @@ timing_env = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OUT=$(3) CHECK_UNWRAP='$(4)
 
 check-timing: $(TILE_NETLIST) $(TOP_NETLIST) flow/check_timing.tcl flow/check_timing.py
 	@mkdir -p $(TIMING)
-	rm -f $(TIMING)/*_*.txt
+	rm -f $(TIMING)/*_*.txt $(TIMING)/*_*.rpt $(TIMING)/*_*.spef
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
 	  $(call timing_env,$(mode),$(corner),$(TIMING)/$(mode)_$(corner).txt) \
 	  $(call timing_command,flow/check_timing.tcl,$(TIMING)/$(mode)_$(corner).log) || true;))
