@@ -25,8 +25,10 @@ slice retention               272 of 272                                   pass
 ============================  ===========================================  ======
 
 The tight setup path at SS is inside a tile (``g_lane[0].rotated_x_q`` to
-``saturated_x_q``). The 772 unannotated drivers in every session are full
-adders' unused ``CON`` and ``SN`` outputs, which drive nothing.
+``saturated_x_q``). The drivers that the SPEF lacked in every session are
+full adders' unused ``CON`` and ``SN`` outputs, which drive nothing and
+have no wire. The check now gives them nets of zero capacitance and fails
+on any driver left unannotated (runs/check-timing-annotation.rst).
 
 SRAM clocks on gated trees
 --------------------------
@@ -75,6 +77,7 @@ scan shift, tile  one flop's SI skips the flop before it     chain 0: expected 1
 scan shift, tile  chain list missing                         could not run, exit 2
 flat timing       SDC with a 700 ps clock                    func SS setup -236.7 ps, FF -4.1 ps, exit 2
 flat timing       top SPEF missing                           every session: no result, exit 2
+flat timing       tile SPEF without one net that has a load  8 drivers without parasitics, exit 2
 unwrap loop       SDC with a 700 ps clock                    bits 2 to 6 at -32.9 to -209.1 ps, exit 2
 unwrap loop       ``u_unwrap.decided_phase`` taken as U      0 of 28 bits fed back, exit 2
 latency           limit set to 19 cycles                     latency 20 cycles, limit 19, exit 2
