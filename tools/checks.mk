@@ -23,3 +23,8 @@ timing_command = $(TIMING_TOOL) -exit $(1) > $(2) 2>&1
 
 # four-state reset check of the RTL
 SIM_XPROP := tools/sim_xprop.sh
+
+# drop analysis of the top with each tile's current spread along its pins
+# laypnr's drop analysis read 8.75% on the database where sign-off's, in OpenROAD, read 6.38% (run cpr_top-outline),
+# so this one runs in OpenROAD too; run there, the same script read 6.31%.
+IR_TOOL := openroad
