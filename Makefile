@@ -53,7 +53,8 @@ top_env_corners = $(top_env) FLOW_FAST_LIBS='$(FF_LIBS) $(SRAM_LIBS) $(call TILE
 .PHONY: all place synth tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-gpl tile-abstract top-synth \
   top-floorplan top-pdn top-scan top-place top-gpl check-floorplan check-floorplan-tile check-floorplan-top \
   tile-equiv slice-check pictures clean-tile clean-top tile-cts tile-grt tile-route tile-final tile-views tile-gds \
-  top-cts top-grt top-route top-final top-views top-gds route gds handoff signoff signoff-tile signoff-top route-pictures
+  top-cts top-grt top-route top-final top-views top-gds route gds handoff signoff signoff-tile signoff-top route-pictures \
+  top-sources
 
 all: gds
 place: tile-place top-place
@@ -294,6 +295,10 @@ runs/cpr_tile-route.png: $(TILE)/8_final.odb $(SCRIPTS)/picture.tcl
 runs/cpr_top-route.png: $(TOP)/8_final.odb $(SCRIPTS)/picture.tcl
 	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)' PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(abspath $@) \
 	  PICTURE_WIDTH=1200 $(call view_command,$(SCRIPTS)/picture.tcl,$(TOP)/logs/route_picture.log)
+
+# the bump feed points of the top's sign-off configuration, from its final M9 straps
+top-sources: $(TOP)/8_final.odb flow/power_sources.py
+	python3 flow/power_sources.py --def $(TOP)/final.def --toml signoff/cpr_top.toml
 
 # sign-off: every level from its sources to GDS, the command at each level, tile first, then the project's own checks
 -include flow/checks.mk

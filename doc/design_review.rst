@@ -158,3 +158,67 @@ Second review
        captured when the request passes the unwrap stage.
      - ``review_cases`` (a ``PHASE`` read right after a block);
        ``phase_offsets`` (a read after each offset).
+
+Power-grid review
+-----------------
+
+The top's power grid was planned again from its currents (specification,
+section Power grid), and that plan was read before its first layout by a
+reviewer who had only the requirements and the specification. The reviewer
+worked the cases below with a resistor model of one rail and the kit's rule
+deck.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The drop analysis puts each tile pin's 3.2 mA at the pin's centre,
+       through one or two one-cut stacks: 10 to 20 mV on the stacks alone,
+       17 to 25 mV at the pin node in the model, over the top's 14 mV.
+     - high
+     - The grid is sized for the tile's current spread over its 208 stacks a
+       rail. The analysis's loading is listed as a limit of the sign-off
+       tool, and the project's own analysis with each tile's current spread
+       along its pins stands in for that part, against the same 2%.
+       Splitting the pins in the tile's LEF was proposed and not taken,
+       because it changes the analysis's model and not the metal.
+     - Sign-off ``ir`` of run ``cpr_top-grid`` and the own check
+       ``check-ir-spread`` on the same database.
+   * - G2
+     - The spine draws a third of the current on 17% of the area, so the
+       bumps over it carry 16 to 26 mA and the mesh drops 6.4 to 10.4 mV at
+       the delay-line files, over the 6 mV mesh share and the plan's 2 mV.
+     - medium
+     - The bump pattern's position is stated, and the budget is set along
+       each path from a bump to a load (mesh and local part together).
+     - Sign-off ``ir`` of run ``cpr_top-grid`` at the SRAMs and spine cells.
+   * - G3
+     - The plan gave M8 as a third of the layer everywhere, but over the
+       tiles it is 2.0 um every 10.8 um (18.5%), and it did not say where the
+       tile straps end against the spine's.
+     - medium
+     - The specification gives both pitches, the tile grids' replacement of
+       the block's M8 over each tile, and the gap at the strap ends.
+     - Sign-off ``drc`` of run ``cpr_top-grid``.
+   * - G4
+     - The spine's M7 pads stand 44 nm beside a track, so each blocks two
+       tracks, and in some placements a free one.
+     - low
+     - The pads lie beside a used track whose neighbour is used too, never
+       next to a free track (an M5 strap of 0.12 um cannot be centred on an
+       M7 track). The specification counts the used tracks that the stacks
+       take.
+     - The hand-off LEF's count of free M7 tracks open over the full height.
+   * - G5
+     - The budget left out V4 and the SRAM's added 3 mW, and put the spine's
+       density and two SRAM figures a little low.
+     - low
+     - The currents table carries each SRAM's own figure plus 3 mW and the
+       top cells' 26.1 mW, and the budget adds V4.
+     - Sign-off ``ir`` of run ``cpr_top-grid``.

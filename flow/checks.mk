@@ -23,14 +23,16 @@ TOP_DB := $(abspath $(TOP))/$(TOP_STAGE).odb
 stage_def = $(abspath $(1))/$(if $(filter $(FINAL_STAGE),$(2)),final,$(2)).def
 
 .PHONY: own-checks check-scan check-scan-tile check-scan-top check-timing check-unwrap check-latency check-xprop \
-  check-floorplan-stage check-floorplan-stage-tile check-floorplan-stage-top slice-check-stage
+  check-floorplan-stage check-floorplan-stage-tile check-floorplan-stage-top slice-check-stage check-sources \
+  check-ir-spread
 
 # Each check's report is removed first, so that one that can't run leaves a failing report, not an old one.
 OWN_CHECKS = check-scan-tile:runs/check-scan-cpr_tile.txt check-scan-top:runs/check-scan-cpr_top.txt \
   check-timing:runs/check-timing.txt check-unwrap:runs/check-unwrap.txt check-latency:runs/check-latency.txt \
   check-xprop:runs/check-xprop.txt check-floorplan-stage-tile:$(call FLOORPLAN_REPORT,cpr_tile,$(TILE_STAGE)) \
   check-floorplan-stage-top:$(call FLOORPLAN_REPORT,cpr_top,$(TOP_STAGE)) \
-  slice-check-stage:runs/slice-retention-$(TILE_STAGE).txt
+  slice-check-stage:runs/slice-retention-$(TILE_STAGE).txt check-sources:runs/check-sources.txt \
+  check-ir-spread:runs/check-ir-spread.txt
 
 # make -n runs every line that names $(MAKE), so a dry run only lists the checks and leaves the reports alone.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -188,3 +190,19 @@ check-floorplan-stage-top:
 slice-check-stage:
 	python3 flow/slice_place.py measure --def $(call stage_def,$(TILE),$(TILE_STAGE)) --sites $(TILE)/slice_sites.csv \
 	  --top-def $(call stage_def,$(TOP),$(TOP_STAGE)) --report runs/slice-retention-$(TILE_STAGE).txt
+
+# the sign-off configuration's bump feed points against the top's final M9 straps
+check-sources:
+	python3 flow/power_sources.py --def $(TOP)/final.def --toml signoff/cpr_top.toml --check > runs/check-sources.txt 2>&1; \
+	  status=$$?; cat runs/check-sources.txt; exit $$status
+
+# the top's drop with each tile's current spread along its pins, at the sign-off run's power
+IR_CHECK := $(CHECKS)/ir
+check-ir-spread: flow/check_ir.py flow/ir_drop.tcl flow/power_sources.py
+	@mkdir -p $(IR_CHECK)/sources
+	python3 flow/power_sources.py --def $(TOP)/final.def --vsrc $(IR_CHECK)/sources > /dev/null
+	python3 flow/check_ir.py --tool $(IR_TOOL) --def $(TOP)/final.def \
+	  --lefs $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF) \
+	  --power build/signoff/cpr_top/power/instances.tsv --tile-report build/signoff/cpr_tile/report.json \
+	  --limits signoff/cpr_top.limits.toml --config signoff/cpr_top.toml --sources $(IR_CHECK)/sources \
+	  --out $(IR_CHECK) --report runs/check-ir-spread.txt

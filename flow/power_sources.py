@@ -12,12 +12,16 @@ def stripes(def_path, layer):
     die = [int(v) / units for v in re.search(r"DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text).groups()]
     section = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
     found = {}
+    widths = set()
     for block in re.split(r"\n\s*- ", section)[1:]:
         net = block.split()[0]
-        for x0, y0, x1, y1 in re.findall(rf"{layer} \d+ \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", block):
+        for width, x0, y0, x1, y1 in re.findall(rf"{layer} (\d+) \+ SHAPE STRIPE \( (\d+) (\d+) \) \( (\d+) (\d+) \)", block):
             if x0 == x1:
                 found.setdefault(net, set()).add(int(x0) / units)
-    return {net: sorted(xs) for net, xs in found.items()}, die
+                widths.add(int(width) / units)
+    if len(widths) != 1:
+        raise SystemExit(f"{layer} stripes of {len(widths)} widths: {sorted(widths)}")
+    return {net: sorted(xs) for net, xs in found.items()}, die, widths.pop()
 
 
 def main():
@@ -28,9 +32,13 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
     parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a strap under a pad, um")
     parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
+    parser.add_argument("--volts", type=float, default=0.7)
+    parser.add_argument("--toml", help="sign-off configuration whose [power] sources are replaced")
+    parser.add_argument("--check", action="store_true", help="with --toml, fail if its sources differ from the DEF's")
+    parser.add_argument("--vsrc", help="folder for NET.vsrc, the same points for the layout tool's drop analysis")
     args = parser.parse_args()
 
-    straps, (x_min, y_min, x_max, y_max) = stripes(args.def_path, args.layer)
+    straps, (x_min, y_min, x_max, y_max), width = stripes(args.def_path, args.layer)
     for net in args.nets:
         if not straps.get(net):
             raise SystemExit(f"no {args.layer} stripes on {net}")
@@ -42,8 +50,8 @@ def main():
     x_first = (x_min + x_max) / 2 - (columns - 1) * half / 2
     y_first = (y_min + y_max) / 2 - (rows - 1) * args.pitch / 2
 
-    print(f"# written by flow/power_sources.py: {columns} bump columns {half:g} um apart, alternating "
-          f"{args.nets[0]} and {args.nets[1]}, {rows} rows {args.pitch:g} um apart, {args.pad:g} um pads")
+    lines = [f"# written by flow/power_sources.py: {columns} bump columns {half:g} um apart, alternating "
+             f"{args.nets[0]} and {args.nets[1]}, {rows} rows {args.pitch:g} um apart, {args.pad:g} um pads"]
     for rail, net in enumerate(args.nets):
         points = []
         for column in range(rail, columns, 2):
@@ -58,7 +66,26 @@ def main():
                 for s in under:
                     points.extend((s, y - args.pad / 2 + (k + 0.5) * args.pad / steps) for k in range(steps))
         body = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
-        print(f"sources.{net} = [{body}]")
+        lines.append(f"sources.{net} = [{body}]")
+        if args.vsrc:
+            volts = args.volts if rail == 0 else 0.0
+            with open(f"{args.vsrc}/{net}.vsrc", "w") as vsrc:
+                vsrc.writelines(f"{x:.3f}, {y:.3f}, {width:.3f}, {volts:g}\n" for x, y in points)
+
+    if args.toml:
+        text = open(args.toml).read().splitlines()
+        kept = [line for line in text if not line.startswith(("# written by flow/power_sources.py", "sources."))]
+        if len(text) - len(kept) != 3 or "[power]" not in kept:
+            raise SystemExit(f"{args.toml}: expected one [power] table with a header line and two sources lines")
+        at = kept.index("[power]") + 1
+        if args.check:
+            if text[at:at + 3] != lines:
+                raise SystemExit(f"FAIL {args.toml}: power sources differ from those of {args.def_path}")
+            print(f"pass  {args.toml}: power sources match {args.def_path}")
+        else:
+            open(args.toml, "w").write("\n".join(kept[:at] + lines + kept[at:]) + "\n")
+    else:
+        print("\n".join(lines))
 
 
 if __name__ == "__main__":

@@ -97,31 +97,6 @@ proc report_stage {stage} {
     [sta::worst_slack -max] [sta::total_negative_slack -max]]
 }
 
-# The top's channels hold repeaters only, so any other cell that placement or repair left there moves to the spine.
-proc clear_channels {} {
-  set block [ord::get_db_block]
-  set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-  set moved 0
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} continue
-    set box [$blockage getBBox]
-    set west [expr {[$box xMax] < $middle}]
-    foreach inst [$block getInsts] {
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(BUF|INV|HB|TAPCELL)} [$master getName]]} continue
-      set cell [$inst getBBox]
-      set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-      set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-      set target [expr {$west ? [$box xMax] : [$box xMin] - [$master getWidth]}]
-      $inst setLocation $target [$cell yMin]
-      incr moved
-    }
-  }
-  puts "channels: $moved cells moved to the spine"
-  return $moved
-}
-
 # micrometres to database units and back
 proc dbu {microns} {
   return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]

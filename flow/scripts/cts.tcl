@@ -87,23 +87,28 @@ foreach iterm $sram_clocks {
 }
 close $hung
 
-# An SRAM clock pin loads 25 fF, which slows the leaf's edges at its registers, so each SRAM gets a buffer of its own
-# at the leaf's level: fed from the net ahead of the leaf's buffer, with a delay close to that buffer's.
+# An SRAM clock pin loads 25 fF, which slows the leaf's edges at its registers, so each SRAM gets a buffer of its own.
+# Its input is taken sram_clock_levels buffers above the leaf, so the SRAM is clocked a little ahead of the registers
+# that launch into it: the SRAM's hold check (55 ps with the view's derate) is then met by the paths as they are.
 set sram_pins [dict create]
 foreach iterm $sram_clocks {
   dict lappend sram_pins [[$iterm getInst] getName] $iterm
 }
 dict for {name pins} $sram_pins {
-  set leaf [[lindex $pins 0] getNet]
-  set feed $leaf
-  foreach driver [$leaf getITerms] {
-    if {[$driver isOutputSignal]} {
-      foreach input [[$driver getInst] getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set feed [$input getNet]
+  set feed [[lindex $pins 0] getNet]
+  for {set level 0} {$level < $sram_clock_levels} {incr level} {
+    set above ""
+    foreach driver [$feed getITerms] {
+      if {[$driver isOutputSignal]} {
+        foreach input [[$driver getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set above [$input getNet]
+          }
         }
       }
     }
+    if {$above eq ""} break
+    set feed $above
   }
   foreach iterm $pins {
     $iterm disconnect
@@ -154,11 +159,6 @@ puts "scan_en: $sized buffers and inverters sized up"
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
-if {$design eq "cpr_top"} {
-  for {set round 0} {$round < 4 && [clear_channels]} {incr round} {
-    detailed_placement
-  }
-}
 optimize_mirroring
 check_placement -verbose
 

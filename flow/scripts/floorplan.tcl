@@ -259,14 +259,18 @@ if {$design eq "cpr_tile"} {
     $inst setPlacementStatus FIRM
   }
 
-  # channels carry repeaters only, so the placer keeps other cells out of them
+  # channels: a fence that holds the port buffers of the channel's lanes and nothing else
+  # Placement, repair and legalization all keep cells outside a fence unless they belong to its group.
+  set channels [odb::dbRegion_create $block channels]
+  $channels setRegionType EXCLUSIVE
   for {set row 0} {$row < $tile_rows} {incr row} {
     set bottom [expr {[dict get $row_y $row] + $tile_height}]
     set top [expr {$row == 0 ? $core_y + $core_height : [dict get $row_y [expr {$row - 1}]]}]
     dict set channel_band $row [list $bottom $top]
-    set blockage [create_blockage -region [list $core_x $bottom $spine_west $top] -soft]
-    set blockage [create_blockage -region [list $spine_east $bottom [expr {$core_x + $core_width}] $top] -soft]
+    odb::dbBox_create $channels [dbu $core_x] [dbu $bottom] [dbu $spine_west] [dbu $top]
+    odb::dbBox_create $channels [dbu $spine_east] [dbu $bottom] [dbu [expr {$core_x + $core_width}]] [dbu $top]
   }
+  odb::dbGroup_create $channels channel_repeaters
 
   # pins: each row's eq_* and dm_* lanes at its channel mouths, clock, reset and scan south at the spine
   set eq_data [port_bits eq_data]

@@ -16,11 +16,6 @@ repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 detailed_placement
-if {$design eq "cpr_top"} {
-  for {set round 0} {$round < 4 && [clear_channels]} {incr round} {
-    detailed_placement
-  }
-}
 check_placement -verbose
 
 global_route -verbose -congestion_report_file $out/reports/6_grt.congestion.rpt

@@ -8,6 +8,21 @@ run_hook place
 # a buffer at every port
 buffer_ports
 
+# the port buffers of the eq_* and dm_* lanes join the channels' fence, next to their pins
+if {$design eq "cpr_top"} {
+  set block [ord::get_db_block]
+  set group [$block findGroup channel_repeaters]
+  set members 0
+  foreach port [$block getBTerms] {
+    if {![string match {eq_*} [$port getName]] && ![string match {dm_*} [$port getName]]} continue
+    foreach iterm [[$port getNet] getITerms] {
+      $group addInst [$iterm getInst]
+      incr members
+    }
+  }
+  puts "channels: $members port buffers in the fence"
+}
+
 # timing-driven placement from the scan stage's places, around the tile's fixed bit slices
 global_placement -timing_driven -virtual_cts -skip_initial_place -density $place_density
 write_def $out/4_gpl.def
@@ -15,10 +30,6 @@ write_def $out/4_gpl.def
 # repair
 estimate_parasitics -placement
 repair_design
-if {$design eq "cpr_top" && [clear_channels]} {
-  detailed_placement
-  estimate_parasitics -placement
-}
 # bit slices free for repair, which may move them a little
 if {$design eq "cpr_tile"} {
   foreach inst [[ord::get_db_block] getInsts] {
@@ -32,13 +43,7 @@ if {$design eq "cpr_tile"} {
 repair_timing -setup -setup_margin $setup_margin
 
 # legal places
-# Legalizing can push cells back into a channel, so the clearing repeats until none is left.
 detailed_placement
-if {$design eq "cpr_top"} {
-  for {set round 0} {$round < 4 && [clear_channels]} {incr round} {
-    detailed_placement
-  }
-}
 optimize_mirroring
 check_placement -verbose
 

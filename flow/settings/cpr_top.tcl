@@ -31,11 +31,23 @@ set tap_distance 25
 # floorplan: every third M7 track stays free for routes across the block
 set m7_free_track 3
 
-# power grid: rails on M1 and M2, M5 straps, an M8 and M9 mesh down to the tiles' M6 and the SRAMs' M4
+# power grid: rails on M1 and M2; M5 straps (width spacing pitch start) in the spine and channels and over the SRAMs;
+# M8 straps (width spacing pitch) and M9 straps (width spacing pitch start) near the widest allowed, 2.0 um, with the
+# 1.0 um that wide straps need between them; in the channels, M8 straps under 1 um wide (width, clearance to the
+# tile grids), which need 0.5 um only
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4 0.300}
-set m8_strap {1.6 1.0 10.8 1.0}
-set m9_strap {1.6 1.0 10.8 1.0}
+set m5_strap {0.12 0.072 2.688 0.06}
+set sram_m5_strap {0.12 0.456 1.152 0.3}
+set m8_strap {1.88 1.0 5.76}
+set channel_m8_strap {0.98 0.55}
+set m9_strap {2.0 1.072 6.144 1.0}
+
+# power grid: over a tile, M8 straps 1.36 um clear of its VSS and VDD pin pairs (0.639 to 1.311 um, every 5.4 um)
+set tile_m8_strap {2.0 3.4 10.8 3.675}
+
+# power grid: stacks one cut wide and six long at 0.08 um, so no M6 or M7 pad exceeds 640 nm and V6 cuts keep 45 nm
+set stack_cuts 6
+set stack_cut_pitch {0.34 0.08}
 
 # scan: 16 chains, each a top segment ahead of one tile chain
 set scan_chains 16
@@ -50,6 +62,7 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 25
 set sram_clock_buffer BUFx8_ASAP7_75t_SL
+set sram_clock_levels 4
 
 # repair after the tree, slow and fast corners loaded
 set slew_margin 15
