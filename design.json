@@ -60,6 +60,7 @@
       "+test=patterns_long",
       "+test=patterns_short",
       "+test=phase_offsets",
+      "+test=pilot_wrap",
       "+test=pilots",
       "+test=resets",
       "+test=review_cases",
