@@ -24,28 +24,9 @@
     "sync": true
   },
   "bench": {
-    "top": "cpr_tb",
+    "top": "cpr_tile_tb",
     "files": [
-      "rtl/cpr_config.sv",
-      "rtl/cpr_delay_control.sv",
-      "rtl/cpr_delay_ram.sv",
-      "rtl/cpr_feed.sv",
-      "rtl/cpr_format_ram.sv",
-      "rtl/cpr_input_stage.sv",
-      "rtl/cpr_min_search.sv",
-      "rtl/cpr_output_stage.sv",
-      "rtl/cpr_pattern_sequencer.sv",
-      "rtl/cpr_pilot_ram.sv",
-      "rtl/cpr_pilot_sequencer.sv",
-      "rtl/cpr_pilot_unit.sv",
-      "rtl/cpr_reset.sv",
-      "rtl/cpr_response_path.sv",
-      "rtl/cpr_slot_pipeline.sv",
-      "rtl/cpr_sum_tree.sv",
-      "rtl/cpr_top.sv",
-      "rtl/cpr_unwrap.sv",
-      "rtl/cpr_window.sv",
-      "tb/cpr_tb.sv"
+      "tb/cpr_tile_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -53,19 +34,10 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=metric_hold",
-      "+test=mixed_formats",
-      "+test=near_ties",
-      "+test=packets",
-      "+test=patterns_long",
-      "+test=patterns_short",
-      "+test=phase_offsets",
-      "+test=pilots",
-      "+test=resets",
-      "+test=review_cases",
-      "+test=workload"
+      "+test=tile_datapath",
+      "+test=tile_resets",
+      "+test=tile_workload"
     ],
-    "instance": "dut.u_tile_0",
     "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",

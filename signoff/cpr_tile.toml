@@ -25,25 +25,9 @@ sdc = ["flow/constraints/cpr_tile.sdc"]
 name = "shift"
 sdc = ["flow/constraints/cpr_tile.sdc"]
 
-# the top's SRAMs, for the bench that runs the tile inside the top
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/macros/fakeregfile_64x64.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/macros/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/macros/fakeram7_256x32.sv"]
-
-# the tile alone, every output checked in every cycle, resets with inputs in flight
-[[extra_bench]]
-top = "cpr_tile_tb"
-files = ["tb/cpr_tile_tb.sv"]
-plusargs = ["+test=tile_datapath", "+test=tile_resets"]
-timescale = "1ns/1ps"
+# tile 0's traffic in the top's sustained workload, replayed at the tile's ports
+[power]
+workload = "test=tile_workload"
 
 [[inserted]]
 hold = { scan_en = 0 }
