@@ -58,10 +58,12 @@ Three top mutants survive, and we found no short test that reaches them:
   are never read, because every reader checks the same stage's valid or
   response bit.
 
-The ``near_ties`` run catches the 8QAM slicer mutant with only 2 of its
-1,520 blocks, so a change to the generator's random stream could let it
-slip. The extra bench does not count at a release, and without it the
-tile's own bench catches exactly the 70% bar of control mutants.
+The ``near_ties`` run caught the 8QAM slicer mutant with only 2 of its
+1,520 blocks, and without the extra bench, which does not count at a
+release, the tile's own bench caught exactly the 70% bar of control mutants.
+Both were closed later with directed 8QAM near ties and the tile's own bench,
+and the three survivors above were left as they are (run record "Bench
+gaps").
 
 The top mutant run took 1,230 s with 4 cores, which is most of CI's
 20-minute aim on its own.
