@@ -222,3 +222,56 @@ deck.
      - The currents table carries each SRAM's own figure plus 3 mW and the
        top cells' 26.1 mW, and the budget adds V4.
      - Sign-off ``ir`` of run ``cpr_top-grid``.
+
+Bench gaps
+----------
+
+A reading of the benches against the specification found the cases below.
+Each is now a run of a bench that counts at a release, and each was seen to
+fail first against a broken expectation (runs/bench-gaps.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The pilot counter stayed below about 100 in every run, so its wrap at
+       4,096 entries, the words above 63 and a length cut near the top of
+       the count were never used.
+     - medium
+     - All 4,096 entries are written, the counter goes across its wrap and
+       through every word, the length is cut to 99 at a count of 3,900, and
+       words 64 to 255 are read back.
+     - ``pilot_wrap``
+   * - B2
+     - No run sent packets between the blocks of a 4,096-position frame or
+       read back what it wrote.
+     - medium
+     - Frames of 4,096 and 4,095 positions with a packet after every third
+       block (writes to the word just read, the next word and word 0, table
+       and register reads), then a read-back of every table word written.
+     - ``patterns_long``
+   * - B3
+     - The 8QAM slicer mutant was caught by 2 of the 1,520 near-tie blocks.
+     - low
+     - 1,520 all-8QAM near-tie blocks with lanes on and just outside the
+       inner-outer boundaries at the winning phase; 14 blocks catch it.
+     - ``near_ties``
+   * - B4
+     - Six mutants of the tile's reset and valid pipeline were caught only by
+       the tile's extra bench, which does not count at a release.
+     - medium
+     - The tile's sign-off runs the tile's own bench, and its power comes
+       from tile 0's workload replayed at the tile's ports.
+     - ``tile_resets``, ``tile_workload`` (tile)
+   * - B5
+     - Each reset alone in mid-traffic, with a block and a packet read in
+       the first cycle after it ends, at both levels.
+     - medium
+     - No change needed; both runs now count at a release.
+     - ``resets`` (top), ``tile_resets`` (tile)

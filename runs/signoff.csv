@@ -1,9 +1,4 @@
 name,figure,value
-cpr_tile,bench_cycles,1554
-cpr_tile,bench_latency_cycles,20
-cpr_tile,bench_steady_end_ns,1457.61
-cpr_tile,bench_steady_start_ns,47.05
-cpr_tile,bench_symbols_per_cycle,16
 cpr_tile,cell_area_um2,3508.08
 cpr_tile,core_area_um2,6275.35
 cpr_tile,die_area_um2,6426.05
@@ -11,7 +6,7 @@ cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
 cpr_tile,hold_slack_ns,0.009742
 cpr_tile,period_ns,0.941
-cpr_tile,power_mw,17.9815
+cpr_tile,power_mw,17.9702
 cpr_tile,setup_slack_ns,0.023692
 cpr_tile,synth_cells,24457
 cpr_tile,timed_endpoints,9274
