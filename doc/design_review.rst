@@ -139,8 +139,9 @@ Second review
      - Each tile's power from the sustained workload is applied at its M6
        pins in the top's drop analysis, and the report's total current is
        checked to include all eight tiles.
-     - Not built yet. The rule is part of the power-grid plan and is checked
-       at the first full sign-off of the top.
+     - Sign-off ``ir`` of runs ``cpr_top-outline`` and ``cpr_top-grid``
+       (each tile at its own run's power, 217 mW in all) and the own check
+       ``check-ir-spread``.
    * - S4
      - The constellation levels shared with the equalizer were not given, so
        the model's levels could differ from the equalizer's and every

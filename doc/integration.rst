@@ -11,12 +11,14 @@ SRAMs. The tiles are merged into the block's GDS, so the chip places
 ``cpr_top`` alone. Ports, packets and registers are given in the interface
 specification.
 
-Figures below name the run that produced them. ``cpr_top-outline`` and
+Figures below name the run that produced them. ``cpr_top-grid`` and
 ``cpr_tile-outline`` are the sign-off runs of the final databases (records
-in runs/), and ``handoff-views`` is the ``make handoff`` run recorded in
-runs/handoff-views.rst, which rebuilt those databases bit for bit. The
-block is not signed off: the power grid of the top misses its drop limit
-and the deck's width and spacing rules (see "Open items").
+in runs/). Figures marked ``cpr_top-outline`` and ``handoff-views`` come
+from the run before the top's power grid was rebuilt, on the same netlist
+and floorplan, and are estimates for the final database until the hand-off
+is rebuilt from it. The block is not signed off: the sign-off's drop
+analysis reads over 2% at the tiles' single nodes (see "Power" and "Open
+items").
 
 Outline and orientation
 -----------------------
@@ -120,39 +122,46 @@ blocked over the whole die.
 Power
 -----
 
-Both supplies enter on M9: 37 VDD and 37 VSS straps, 1.6 um wide and
-running the full height, in pairs every 10.8 um (VSS from x = 0.74 um, VDD
-from 3.34 um). Under them an M8 mesh of the same width and pitch runs
-east-west, and stacked vias take both rails down to the tiles' M6 pins and
-the spine's M5 straps. The chip feeds the block from bumps over its M9
-straps. The drop analysis assumes the bump pattern below, and a chip that
-feeds the block otherwise must repeat that analysis.
+Both supplies enter on M9: 63 VDD and 64 VSS straps, 2.0 um wide and
+running the full height, VSS centred at x = 1.552 um and VDD at 4.624 um,
+each rail every 6.144 um. Under them M8 runs east-west (2.0 um straps over
+the tiles, 1.88 um in the spine, 0.98 um in the channels), and stacked vias
+take both rails down to the tiles' M6 pins, the spine's M5 straps and the
+SRAMs' M4 bars. The specification derives the grid in its section "Power
+grid". The chip feeds the block from bumps over its M9 straps. The drop
+analysis assumes the bump pattern below, and a chip that feeds the block
+otherwise must repeat that analysis.
 
 The specification allows a static drop of 3% on each rail: 2% in the top
 and 1% in the tile. The top's analysis loads each tile with that tile's own
-power in the sustained workload (17.98 mW at TT) and each SRAM with 3 mW,
-and the block as a whole takes 217.7 mW (``cpr_top-outline``).
+power in the sustained workload (17.97 mW at TT) and adds 3 mW to each
+SRAM, and the block as a whole takes 217.2 mW (``cpr_top-grid``).
 
-The power grid of the top is being reworked, so every figure in this table
-will change. It is the only table in this document that depends on the
-grid.
+The sign-off's analysis loads each tile at the centre of its pins, all at
+one x, so its figure at the tiles' nodes (2.97% VDD, 2.24% VSS) overstates
+the drop there. With each tile's current spread along its pins, the
+project's own analysis reads 1.18% and 1.57%, and every pin other than a
+tile's reads under 2% in the sign-off's own files. The chip's analysis
+should load the block the same way, or use these figures.
 
 ============================================  ==========================================  ====================
-Power-grid figure (to be updated)             Value                                       Run
+Power-grid figure                             Value                                       Run
 ============================================  ==========================================  ====================
-bumps assumed by the drop analysis            16 columns 25 um apart from x = 7.359 um,   ``cpr_top-outline``
+bumps assumed by the drop analysis            16 columns 25 um apart from x = 7.359 um,   ``cpr_top-grid``
                                               alternating VDD and VSS, in 4 rows 50 um
                                               apart from y = 17.745 um: 32 bumps a rail,
                                               50 um apart, 16 um pads, each fed onto the
                                               M9 straps of its rail under the pad
-M8 and M9 straps                              1.6 um every 10.8 um for each rail          ``cpr_top-outline``
-static drop, top (limit 2%)                   VDD 6.38% (44.7 mV), VSS 5.63% (39.4 mV),   ``cpr_top-outline``
-                                              missed
+M8 and M9 straps                              see above; a third of each layer a rail     ``cpr_top-grid``
+                                              in the spine, M8 18.5% a rail over tiles
+static drop, top, sign-off (limit 2%)         VDD 2.97% (20.8 mV), VSS 2.24% (15.7 mV),   ``cpr_top-grid``
+                                              both at a tile's single analysis node
+static drop, top, tiles spread (own check)    VDD 1.18% (8.3 mV), VSS 1.57% (11.0 mV)     ``cpr_top-grid``
 static drop, tile (limit 1%)                  0.48% (3.39 mV)                             ``cpr_tile-outline``
-grid DRC markers in the top                   2,396 (M6.W.2, M7.W.2, V6.S.1-2-3)          ``cpr_top-outline``
-free M7 tracks open over the whole height     1,455 of 2,030; the other 575 are closed    ``handoff-views``
-                                              over via stacks, and 98.7% of the free
-                                              tracks' length is open
+grid DRC markers in the top                   none beyond a stock block's rules           ``cpr_top-grid``
+free M7 tracks open over the whole height     1,455 of 2,030 on the earlier grid; the     ``handoff-views``
+                                              tile stacks now keep to used tracks, and
+                                              the count is redone by ``make handoff``
 ============================================  ==========================================  ====================
 
 Clock
@@ -266,14 +275,12 @@ at 0.70 V and 25 C, FF at 0.77 V and 0 C. Sign-off timed the block in
 Open items
 ----------
 
-* The top's static drop is 6.38% on VDD and 5.63% on VSS against 2%, and
-  its power grid's via stacks leave 2,396 width and spacing markers. The
-  grid is being reworked, and the power-grid table will be updated.
+* The sign-off's drop analysis reads 2.97% on VDD and 2.24% on VSS against
+  2%, at the tiles' single analysis nodes only; with the tiles' current
+  spread along their pins the block reads 1.18% and 1.57% (see "Power").
 * The SRAMs have empty layouts in the GDS and typical-only timing, so the
   GDS is not complete for tape-out, and every figure that rests on the SRAMs
   is an estimate.
-* One gate rebuilt by repair stands at a channel mouth inside the top,
-  where the floorplan allows only repeaters.
 * The views' clock-to-output arcs carry no derate (see "Stream
   interfaces"), and their clock-tree arcs were not compared with the
   block's own timing.

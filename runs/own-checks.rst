@@ -83,6 +83,10 @@ unwrap loop       ``u_unwrap.decided_phase`` taken as U      0 of 28 bits fed ba
 latency           limit set to 19 cycles                     latency 20 cycles, limit 19, exit 2
 latency, reset    ``dm_valid`` flop with its D pin open      ``dm_valid`` unknown, both benches fail
 floorplan         a DEF that does not exist                  could not run, exit 2
+drop, tiles       the top of run ``cpr_top-outline``         VDD 6.30%, VSS 5.44% against 2%, exit 1
+spread
+power sources     the configuration against a DEF of another  sources differ, exit 1
+                  grid
 ================  =========================================  ===================================================
 
 Not checked

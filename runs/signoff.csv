@@ -16,15 +16,15 @@ cpr_top,bench_latency_cycles,20
 cpr_top,bench_steady_end_ns,1457.61
 cpr_top,bench_steady_start_ns,47.05
 cpr_top,bench_symbols_per_cycle,16
-cpr_top,cell_area_um2,4788.57
+cpr_top,cell_area_um2,4714.14
 cpr_top,core_area_um2,71668.7
 cpr_top,die_area_um2,72288.8
 cpr_top,excepted_endpoints,0
 cpr_top,exceptions,2
-cpr_top,hold_slack_ns,0.010252
+cpr_top,hold_slack_ns,0.01005
 cpr_top,period_ns,0.941
-cpr_top,power_mw,217.678
-cpr_top,setup_slack_ns,0.023628
+cpr_top,power_mw,217.066
+cpr_top,setup_slack_ns,0.016494
 cpr_top,synth_cells,21619
 cpr_top,timed_endpoints,23062
-cpr_top,wire_length_um,397177
+cpr_top,wire_length_um,389706
