@@ -251,11 +251,13 @@ $(TOP)/views/port_timing_%.tsv: $(TOP_LEF) $(TOP)/views/cpr_top_func.sdc $(SCRIP
 	  $(call pnr_command,$(SCRIPTS)/port_timing.tcl,$(TOP)/logs/port_timing_$*.log)
 	mv $@.new $@
 
+# A comparison that fails still leaves its report, and the hand-off is assembled with it before it fails.
 $(HANDOFF)/view-check.txt: $(foreach corner,$(CORNERS),$(call PORT_TIMING,$(corner))) flow/check_views.py
 	@mkdir -p $(@D)
 	python3 flow/check_views.py --sdc $(TOP)/views/cpr_top_func.sdc --tolerance-ps $(VIEW_TOLERANCE_PS) \
 	  --tolerance-pct $(VIEW_TOLERANCE_PCT) --report $@.new \
-	  --corners $(foreach corner,$(CORNERS),$(corner):$(TOP)/views/cpr_top_$(corner).lib:$(call PORT_TIMING,$(corner)))
+	  --corners $(foreach corner,$(CORNERS),$(corner):$(TOP)/views/cpr_top_$(corner).lib:$(call PORT_TIMING,$(corner))) \
+	  || grep -q "^result: FAIL" $@.new
 	mv $@.new $@
 
 # The abstract blocks each layer in use over the whole die, so the top's LEF has its free M7 tracks opened.
@@ -284,8 +286,10 @@ handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_OPEN_LEF) $(HANDOF
 	cp runs/*.rst runs/*.csv $(HANDOFF)/records/
 	cp doc/integration.rst doc/interface.rst $(HANDOFF)/doc/
 	tclsh flow/check_sdc.tcl $(HANDOFF)/*/*.sdc > $(HANDOFF)/sdc-check.txt || { cat $(HANDOFF)/sdc-check.txt; exit 1; }
+	cp $(HANDOFF)/view-check.txt $(HANDOFF)/cpr_top/
 	python3 flow/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/MANIFEST.tsv
 	ls -l $(HANDOFF)/*
+	@grep -q "^result: PASS" $(HANDOFF)/view-check.txt || { echo "handoff: the views miss the top's own timing"; exit 1; }
 
 # routed pictures
 route-pictures: runs/cpr_tile-route.png runs/cpr_top-route.png
@@ -307,8 +311,9 @@ signoff-tile: $(TILE)/final.gds $(TILE_LEF)
 	signoff run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/cpr_tile
 signoff-top: $(TOP)/final.gds
 	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cpr_top
-signoff: gds handoff
+signoff: gds
 	@status=0; \
+	$(MAKE) handoff || status=1; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) own-checks || status=1; \
