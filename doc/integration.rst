@@ -159,9 +159,8 @@ static drop, top, sign-off (limit 2%)         VDD 2.97% (20.8 mV), VSS 2.24% (15
 static drop, top, tiles spread (own check)    VDD 1.18% (8.3 mV), VSS 1.57% (11.0 mV)     ``cpr_top-grid``
 static drop, tile (limit 1%)                  0.48% (3.39 mV)                             ``cpr_tile-outline``
 grid DRC markers in the top                   none beyond a stock block's rules           ``cpr_top-grid``
-free M7 tracks open over the whole height     1,455 of 2,030 on the earlier grid; the     ``handoff-views``
-                                              tile stacks now keep to used tracks, and
-                                              the count is redone by ``make handoff``
+free M7 tracks open over the whole height     1,820 of 2,030; 99.5% of the free tracks'   ``clean-signoff``
+                                              length is open
 ============================================  ==========================================  ====================
 
 Clock
