@@ -135,3 +135,28 @@ not tried in a chip-level route. The tile's views were not compared with
 the tile's timing, and only the ``func`` mode was compared, since the views
 are written in it. The three SPEF files of a level hold the same
 parasitics.
+
+Final grid
+----------
+
+The run above was made on the top before its power grid was rebuilt. The
+hand-off of the final databases was built by ``make signoff`` in a clean
+checkout (runs/clean-signoff.rst). Its SDC checks and replays passed, and
+its view comparison failed on clock-to-output at the dm_ ports
+(runs/handoff-view-check.txt):
+
+::
+
+    ss  early  291  392.5  394.1  8.7  dm_data[163] rise  FAIL
+    ff  late  291  398.9  398.6  7.3  dm_data[224] rise  FAIL
+    tt  late  291  494.2  493.9  7.8  dm_data[224] rise  FAIL
+    result: FAIL
+
+Setup and hold at the eq_ ports agree exactly at every corner. The
+clock-to-output tables hold four or five loads, and read by straight lines
+at 10 fF they miss the timer's figure by up to 9.1 ps, over the 2%
+tolerance on the shorter early figures. The tolerance was not changed, and
+the miss stands in signoff/pending. The top's LEF now leaves 1,820 of the
+2,030 free M7 tracks open over the whole height (runs/handoff-m7-tracks.txt),
+against 1,455 before, because the tiles' stacks keep to used tracks.
+

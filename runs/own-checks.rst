@@ -5,29 +5,32 @@ Own checks of the final databases
 shift through every chain, flat timing of the top with its tiles as
 netlists, the unwrap loop, the workload's latency and the four-state reset
 on the gate netlists, and the floorplan and slice checks on the final DEFs.
-Each writes a short report into runs/. We ran it on the final databases of
-both levels (``CHECK_STAGE=8_final``), with the top's SDC and each level's
-``final.spef``.
+Each writes a short report into runs/. The table is from the run in a
+clean checkout of the final databases (runs/clean-signoff.rst), with the
+top's SDC and each level's ``final.spef``.
 
 ============================  ===========================================  ======
 Check                         Figure                                       Result
 ============================  ===========================================  ======
 scan shift, tile              2 chains of 1094, both true                  pass
-scan shift, top               16 chains of 1409 or 1410 through the tiles  pass
-flat timing, func SS          setup +6.8 ps, hold +30.6 ps                 pass
-flat timing, func FF          setup +241.8 ps, hold +9.8 ps                pass
-flat timing, shift SS and FF  hold +30.6 and +9.8 ps                       pass
-unwrap loop, func SS          5 of 7 bits fed back, worst +46.9 ps         pass
-latency, workload on gates    20 cycles, but the run fails on data         FAIL
-four-state reset              RTL passes, gate netlists fail               FAIL
-floorplan, both levels        every item                                   pass
+scan shift, top               16 chains through the tiles                  pass
+flat timing, func SS          setup -2.0 ps, hold +27.6 ps                 FAIL
+flat timing, func FF          setup +188.4 ps, hold +9.7 ps                pass
+flat timing, shift SS and FF  hold +27.6 and +9.7 ps                       pass
+unwrap loop, func SS          worst +57.2 ps                               pass
+latency, workload on gates    20 cycles                                    pass
+four-state reset              RTL and gate netlists                        pass
+floorplan, both levels        every item, channels included                pass
 slice retention               272 of 272                                   pass
+power sources                 configuration matches the final M9 straps    pass
+drop, tiles spread            VDD 1.18%, VSS 1.57%                         pass
 ============================  ===========================================  ======
 
-The tight setup path at SS is inside a tile (``g_lane[0].rotated_x_q`` to
-``saturated_x_q``). The drivers that the SPEF lacked in every session are
+The setup miss at SS is on the top's output paths (``dm_data[128]`` at
+-2.0 ps), which sign-off's timing with the tiles as views reads at +22.8
+ps; it stands in signoff/pending. The drivers that the SPEF lacked in every session are
 full adders' unused ``CON`` and ``SN`` outputs, which drive nothing and
-have no wire. The check now gives them nets of zero capacitance and fails
+have no wire (835 on the final databases). The check now gives them nets of zero capacitance and fails
 on any driver left unannotated (runs/check-timing-annotation.rst).
 
 SRAM clocks on gated trees
