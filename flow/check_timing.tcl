@@ -24,9 +24,15 @@ if {$::env(CHECK_UNWRAP) eq ""} {
 }
 
 # constraints of the top, with propagated clocks once the tree is built
+# The routed check reads the hand-off SDC, whose port delays name one reference register: the top register nearest
+# the mean clock arrival at the top's own registers, as in the top's sign-off with the tiles as views. Measured
+# here, with the tiles' registers in the mean, the reference would move into a tile.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built $::env(CHECK_PROPAGATED)
 read_sdc $::env(CHECK_SDC)
+set sdc_file [open $::env(CHECK_SDC)]
+set references [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]+\}\]} [read $sdc_file]]]
+close $sdc_file
 
 # parasitics: the top's own, then the tile's at every instance
 # A level without SPEF has ideal wires, which serves only to try the check on a placed database.
@@ -109,6 +115,7 @@ if {$::env(CHECK_UNWRAP) eq ""} {
 
 set summary [open $out w]
 puts $summary "mode $mode"
+puts $summary "sdc $::env(CHECK_SDC)"
 puts $summary "corner $corner"
 puts $summary "netlists $::env(CHECK_NETLISTS)"
 puts $summary "top_spef [expr {$::env(CHECK_TOP_SPEF) eq "" ? "none" : $::env(CHECK_TOP_SPEF)}]"
@@ -125,6 +132,38 @@ puts $summary "open_drivers $open_drivers"
 puts $summary "open_pins [expr {[llength $open_pins] ? [join [lsort -unique $open_pins]] : "none"}]"
 
 if {$::env(CHECK_UNWRAP) eq ""} {
+
+  # port reference: the register's clock arrival, early and late, and the mean over the top's own registers
+  foreach reference $references {
+    regexp {\{([^\}]+)\}} $reference -> name
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      puts $summary "reference $name missing"
+      continue
+    }
+    with_output_to_variable arrival {report_arrival $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
+      puts $summary "reference $name unclocked"
+      continue
+    }
+    puts $summary [format "reference %s %.2f %.2f" $name $early $late]
+  }
+  set own_sum 0.0
+  set own_count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set name [get_full_name $pin]
+    if {[string match u_tile_* $name] || [get_property [$pin instance] is_macro]} {
+      continue
+    }
+    with_output_to_variable arrival {report_arrival $pin}
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $arrival -> early late]} {
+      set own_sum [expr {$own_sum + ($early + $late) / 2}]
+      incr own_count
+    }
+  }
+  if {$own_count} {
+    puts $summary [format "top_registers %d %.2f" $own_count [expr {$own_sum / $own_count}]]
+  }
 
   # slack of the whole block, and its worst paths by endpoint
   puts $summary [format "setup_wns_ps %.1f" [sta::worst_slack -max]]

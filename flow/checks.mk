@@ -98,41 +98,49 @@ check-scan-top: $(TOP_GATES) flow/check_scan.py
 	python3 flow/check_scan.py judge --top cpr_top --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) \
 	  --tile-chains $(TILE_CHAINS) --out $(SCAN)/cpr_top --log $(SCAN)/cpr_top/sim.log --report runs/check-scan-cpr_top.txt
 
-# flat timing of the top with its tiles as netlists, each mode at the slow and fast corners
-# ASAP7 has one set of RC rules, so the final database's one SPEF serves both corners.
+# flat timing of the top with its tiles as netlists, each mode at the slow, typical and fast corners
+# ASAP7 has one set of RC rules, so the final database's one SPEF serves every corner.
 TIMING := $(CHECKS)/timing
 TIMING_MODES := func shift
-TIMING_CORNERS := ss ff
+TIMING_CORNERS := ss tt ff
 final_spef = $(if $(filter $(FINAL_STAGE),$(2)),$(abspath $(1))/final.spef)
 TOP_SPEF_ss ?= $(call final_spef,$(TOP),$(TOP_STAGE))
 TOP_SPEF_ff ?= $(TOP_SPEF_ss)
+TOP_SPEF_tt ?= $(TOP_SPEF_ss)
 TILE_SPEF_ss ?= $(call final_spef,$(TILE),$(TILE_STAGE))
 TILE_SPEF_ff ?= $(TILE_SPEF_ss)
+TILE_SPEF_tt ?= $(TILE_SPEF_ss)
 CLOCKS_PROPAGATED ?= $(if $(filter $(FINAL_STAGE),$(TILE_STAGE) $(TOP_STAGE)),1,0)
 timing_libs_ss := $(SS_LIBS) $(SRAM_LIBS)
 timing_libs_ff := $(FF_LIBS) $(SRAM_LIBS)
+timing_libs_tt := $(TT_LIBS) $(SRAM_LIBS)
+
+# On the final databases each mode takes the top's hand-off SDC, whose port delays count from the one reference
+# register that the hand-off carries; a placed database takes the project SDC with ideal clocks.
+TIMING_SDC = $(if $(filter 1,$(CLOCKS_PROPAGATED)),$(TOP)/views/cpr_top_$(1).sdc,$(TOP_SDC))
+TIMING_SDCS := $(foreach mode,$(TIMING_MODES),$(call TIMING_SDC,$(mode)))
 
 # timing_env: $(1) mode, $(2) corner, $(3) summary, $(4) unwrap register or nothing
 timing_env = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_OUT=$(3) CHECK_UNWRAP='$(4)' \
   CHECK_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS)' CHECK_LIBS='$(timing_libs_$(2))' \
-  CHECK_NETLISTS='$(TILE_NETLIST) $(TOP_NETLIST)' CHECK_SDC=$(TOP_SDC) CHECK_PROPAGATED=$(CLOCKS_PROPAGATED) \
+  CHECK_NETLISTS='$(TILE_NETLIST) $(TOP_NETLIST)' CHECK_SDC=$(call TIMING_SDC,$(1)) CHECK_PROPAGATED=$(CLOCKS_PROPAGATED) \
   CHECK_TOP_SPEF='$(TOP_SPEF_$(2))' CHECK_TILE_SPEF='$(TILE_SPEF_$(2))'
 
-check-timing: $(TILE_NETLIST) $(TOP_NETLIST) flow/check_timing.tcl flow/check_timing.py
+check-timing: $(TILE_NETLIST) $(TOP_NETLIST) $(TIMING_SDCS) flow/check_timing.tcl flow/check_timing.py
 	@mkdir -p $(TIMING)
 	rm -f $(TIMING)/*_*.txt $(TIMING)/*_*.rpt $(TIMING)/*_*.spef
 	$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),\
 	  $(call timing_env,$(mode),$(corner),$(TIMING)/$(mode)_$(corner).txt) \
 	  $(call timing_command,flow/check_timing.tcl,$(TIMING)/$(mode)_$(corner).log) || true;))
 	python3 flow/check_timing.py flat --folder $(TIMING) --modes $(TIMING_MODES) --corners $(TIMING_CORNERS) \
-	  --report runs/check-timing.txt
+	  --propagated $(CLOCKS_PROPAGATED) --report runs/check-timing.txt
 
 # the unwrap loop: U back to itself through logic alone, within one cycle at the slow corner
 UNWRAP_REGISTER := u_unwrap.phase
 UNWRAP_BITS := 7
 UNWRAP_PERIOD_PS := 941
 
-check-unwrap: $(TILE_NETLIST) $(TOP_NETLIST) flow/check_timing.tcl flow/check_timing.py
+check-unwrap: $(TILE_NETLIST) $(TOP_NETLIST) $(call TIMING_SDC,func) flow/check_timing.tcl flow/check_timing.py
 	@mkdir -p $(TIMING)
 	rm -f $(TIMING)/unwrap.txt $(TIMING)/unwrap.paths.rpt
 	$(call timing_env,func,ss,$(TIMING)/unwrap.txt,$(UNWRAP_REGISTER)) \
