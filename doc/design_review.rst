@@ -276,3 +276,123 @@ fail first against a broken expectation (runs/bench-gaps.rst).
      - medium
      - No change needed; both runs now count at a release.
      - ``resets`` (top), ``tile_resets`` (tile)
+
+Recovery plan review
+--------------------
+
+The plan for release 1.2 (specification, "Area and power recovery") was
+read by a reviewer who had only the requirements and the specification,
+and who worked each case below by hand, with cell sizes and the clock
+flop's energy taken from the kit. The plan was changed for each row. A
+row whose last column says "not yet run" has no run behind it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - Registers matched by name alone: U[6:2] stored inverted has D = NOT f
+       where the RTL has f, so its proof fails, and the fallback would give
+       every register back its polarity and save nothing, with no error.
+       The spare flops match no RTL register.
+     - high
+     - Synthesis writes a phase list, the proof reads it as inverted matches
+       with ``scan_en`` at 0, spares are left out by their list, and a
+       wrong entry must fail the proof.
+     - not yet run
+   * - Q2
+     - The cut needed is 6.57 mW. Inverters and hold buffers give at most
+       7.3 mW, only if every register is stored inverted, and the spares
+       cost 0.2 to 0.4 mW. Repeating placement as it is buys the 9,937
+       buffers again.
+     - high
+     - The buffer step comes first, with the cause of placement's 365 ps
+       miss traced and fixed at both levels; each step's saving is taken
+       from its own run.
+     - not yet run
+   * - Q3
+     - With spares and ties a tile goes from 56.2% to 56.7% and the top to
+       52.0%, on an outline fixed at RTL freeze.
+     - medium
+     - Spares go in only after the buffer step frees area; utilization is
+       reported with spares and ties.
+     - not yet run
+   * - Q4
+     - Two rows of 13 clusters between the tile's slices do not fit (a
+       cluster is 4.75 um wide, the three slice columns 4.05 um), and
+       stacking them would move about 32 slice registers by more than 2 um
+       (88% retention against 95%).
+     - medium
+     - A 13 by 2 grid over the whole tile core, inserted after the slice
+       registers are placed and fixed.
+     - not yet run
+   * - Q5
+     - Clusters in the tile's eastern 62 um leave its west end 93 to 150 um
+       from any spare.
+     - medium
+     - The same grid: no logic more than about 16 um from a cluster.
+     - not yet run
+   * - Q6
+     - An extra stage on one ``dm_`` bit breaks the fixed latency, and a
+       full stage needs 291 flops against 34 spare flops.
+     - medium
+     - Spares serve single-bit logic fixes; latency or port timing changes
+       go as RTL changes under eco/.
+     - specification only
+   * - Q7
+     - A spare flop on a gated leaf repeats the previous block's value when
+       the slot behind it is a gap.
+     - medium
+     - Spare flops join only ungated leaves, and the hand-off names each
+       one's leaf.
+     - not yet run
+   * - Q8
+     - Without the phase list, a fix that inverts D of a control bit stored
+       inverted makes it reset to 1.
+     - medium
+     - The phase list is handed off with the spare list, and the
+       specification works the example.
+     - not yet run
+   * - Q9
+     - Hold-buffer counts disagreed between the plan's sections (1,405 by
+       kind against 1,428 in all).
+     - medium
+     - All counts by kind from one named database, before and after.
+     - not yet run
+   * - Q10
+     - Groups ordered along the chain's path leave about half of the steps
+       between leaves capturing on a later leaf, up to 23 ps short of hold.
+     - low
+     - Groups follow from the latest clock arrival to the earliest.
+     - not yet run
+   * - Q11
+     - Whether the tiles restitch their chains was left open, which leaves
+       640 hold buffers in the tiles.
+     - low
+     - Both levels restitch in their own flows.
+     - not yet run
+   * - Q12
+     - A spare flop put to use with SE and SI tied low is a non-scan flop.
+     - low
+     - The fix threads it into the nearest chain and updates the chain list
+       and parity.
+     - specification only
+   * - Q13
+     - Clusters had no tie-high, and dont_touch does not stop detailed
+       placement from moving a spare off its listed site.
+     - low
+     - A TIEHI in each cluster, spares FIXED once inserted, the list
+       written from the final database.
+     - not yet run
+   * - Q14
+     - If the block-sum registers kept a sum through an empty slot, a
+       window would count it twice.
+     - low
+     - No change: the window adder masks each block sum with its slot's
+       valid bit (specification, "Partial, block and window sums").
+     - ``packets`` (the first windows after one-cycle gaps)
