@@ -104,7 +104,9 @@ $(TILE)/8_final.odb: $(TILE)/7_route.odb $(SCRIPTS)/final.tcl $(COMMON) $(TILE_S
 	$(call stage,$^,$(tile_env_corners) $(call pnr_command,$(SCRIPTS)/final.tcl,$(TILE)/logs/8_final.log))
 
 # one session for each corner, with only that corner's Liberty loaded, and no driving cell in the SDC
-$(TILE_LEF): $(TILE)/$(ABSTRACT_STAGE).odb $(SCRIPTS)/abstract.tcl $(COMMON) $(TILE_SDC)
+# The port tables are timed again in that session on the flow's own index of slews and loads.
+VIEW_TABLES := $(SCRIPTS)/view_tables.tcl flow/liberty_tables.py
+$(TILE_LEF): $(TILE)/$(ABSTRACT_STAGE).odb $(SCRIPTS)/abstract.tcl $(VIEW_TABLES) $(COMMON) $(TILE_SDC)
 	$(call stage,$^,$(foreach corner,$(CORNERS),\
 	  $(call layout_env,cpr_tile,$(TILE),$(TILE_SDC),,$(corner_libs_$(corner))) \
 	  ABSTRACT_STAGE=$(ABSTRACT_STAGE) ABSTRACT_CORNER=$(corner) SDC_FOR_VIEWS=1 \
@@ -154,7 +156,7 @@ $(TOP)/8_final.odb: $(TOP)/7_route.odb $(SCRIPTS)/final.tcl $(COMMON) $(TOP_SETT
 	$(call stage,$^,$(top_env_corners) $(call pnr_command,$(SCRIPTS)/final.tcl,$(TOP)/logs/8_final.log))
 
 # the top's own views, for the hand-off
-$(TOP_LEF): $(TOP)/8_final.odb $(SCRIPTS)/abstract.tcl $(COMMON) $(TOP_SDC)
+$(TOP_LEF): $(TOP)/8_final.odb $(SCRIPTS)/abstract.tcl $(VIEW_TABLES) $(COMMON) $(TOP_SDC)
 	$(call stage,$^ $(foreach corner,$(CORNERS),$(call TILE_LIB,$(corner))),$(foreach corner,$(CORNERS),\
 	  $(call layout_env,cpr_top,$(TOP),$(TOP_SDC),$(SRAM_LEFS) $(TILE_LEF),$(corner_libs_$(corner)) $(SRAM_LIBS) $(call TILE_LIB,$(corner))) \
 	  ABSTRACT_STAGE=8_final ABSTRACT_CORNER=$(corner) SDC_FOR_VIEWS=1 \
@@ -212,8 +214,7 @@ HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES
 PORT_TIMING = $(TOP)/views/port_timing_$(1).tsv
 
 # largest difference allowed between the top's Liberty and its own timing at a stream port
-# The setup and hold tables are read at their zero-slew corner. The clock-to-output tables have four or five loads
-# from 2 to 92 fF, and reading them at 10 fF by straight lines is off by up to 7 ps at SS, about 1.3%.
+# The setup and hold tables are read at their zero-slew corner, and the clock-to-output tables at the SDC's load.
 VIEW_TOLERANCE_PS := 2
 VIEW_TOLERANCE_PCT := 2
 
@@ -289,7 +290,7 @@ handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_OPEN_LEF) $(HANDOF
 	cp $(HANDOFF)/view-check.txt $(HANDOFF)/cpr_top/
 	python3 flow/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/MANIFEST.tsv
 	ls -l $(HANDOFF)/*
-	@grep -q "^result: PASS" $(HANDOFF)/view-check.txt || { echo "handoff: the views miss the top's own timing"; exit 1; }
+	@grep -q "^result: pass" $(HANDOFF)/view-check.txt || { echo "handoff: the views miss the top's own timing"; exit 1; }
 
 # routed pictures
 route-pictures: runs/cpr_tile-route.png runs/cpr_top-route.png

@@ -100,8 +100,11 @@ def liberty_figures(path, loads):
         for figure, (prefix, kind, early, _) in FIGURES.items():
             if not pin.name.startswith(prefix):
                 continue
+            # A timer loads an output with the SDC's load plus the pin's own capacitance, which is the port's wire
+            # inside the block, so the table is read at their sum.
+            own = float(pin.attributes.get("capacitance", 0.0))
             conditions = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-                          "input_net_transition": 0.0, "total_output_net_capacitance": loads.get(pin.name, 0.0)}
+                          "input_net_transition": 0.0, "total_output_net_capacitance": loads.get(pin.name, 0.0) + own}
             for timing in (group for group in pin.groups if group.kind == "timing"):
                 if timing.attributes.get("timing_type") != kind or timing.attributes.get("related_pin") != "clk":
                     continue

@@ -18,8 +18,12 @@ if {$stage eq "4_place"} {
   read_spef $views/${design}_$corner.spef
 }
 
-write_timing_model -library_name ${design}_$corner $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $out/reports/${design}_$corner.written.lib
 if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
   write_sdc $views/$design.sdc
 }
+
+# The written clock-to-output tables keep four or five loads between 1.4 and 92 fF, so every port table is timed
+# again on an index of the flow's own. That changes the session's constraints, so it comes last.
+source [file join [file dirname [info script]] view_tables.tcl]
