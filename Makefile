@@ -54,7 +54,7 @@ top_env_corners = $(top_env) FLOW_FAST_LIBS='$(FF_LIBS) $(SRAM_LIBS) $(call TILE
   top-floorplan top-pdn top-scan top-place top-gpl check-floorplan check-floorplan-tile check-floorplan-top \
   tile-equiv slice-check pictures clean-tile clean-top tile-cts tile-grt tile-route tile-final tile-views tile-gds \
   top-cts top-grt top-route top-final top-views top-gds route gds handoff signoff signoff-tile signoff-top route-pictures \
-  top-sources
+  top-sources integration-figures
 
 all: gds
 place: tile-place top-place
@@ -300,6 +300,13 @@ runs/cpr_tile-route.png: $(TILE)/8_final.odb $(SCRIPTS)/picture.tcl
 runs/cpr_top-route.png: $(TOP)/8_final.odb $(SCRIPTS)/picture.tcl
 	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)' PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(abspath $@) \
 	  PICTURE_WIDTH=1200 $(call view_command,$(SCRIPTS)/picture.tcl,$(TOP)/logs/route_picture.log)
+
+# the figure tables of the integration notes, from the reports of the final databases' sign-off run named RUN
+integration-figures: flow/integration_figures.py
+	@test -n "$(RUN)" || { echo "integration-figures: name the run with RUN=NAME"; exit 1; }
+	python3 flow/integration_figures.py --run $(RUN) --top-report build/signoff/cpr_top/report.json \
+	  --tile-report build/signoff/cpr_tile/report.json --views $(TOP)/views --view-check $(HANDOFF)/view-check.txt \
+	  --spread-check runs/check-ir-spread.txt --out doc/figures
 
 # the bump feed points of the top's sign-off configuration, from its final M9 straps
 top-sources: $(TOP)/8_final.odb flow/power_sources.py
