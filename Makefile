@@ -285,7 +285,7 @@ handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_OPEN_LEF) $(HANDOF
 	mkdir -p $(HANDOFF)/scripts $(HANDOFF)/records $(HANDOFF)/doc
 	cp flow/slice_place.py $(TILE)/slice_place.tcl $(TILE)/slice_sites.csv $(HANDOFF)/scripts/
 	cp runs/*.rst runs/*.csv $(HANDOFF)/records/
-	cp doc/integration.rst doc/interface.rst $(HANDOFF)/doc/
+	cp -r doc/integration.rst doc/interface.rst doc/figures $(HANDOFF)/doc/
 	tclsh flow/check_sdc.tcl $(HANDOFF)/*/*.sdc > $(HANDOFF)/sdc-check.txt || { cat $(HANDOFF)/sdc-check.txt; exit 1; }
 	cp $(HANDOFF)/view-check.txt $(HANDOFF)/cpr_top/
 	python3 flow/handoff_manifest.py --folder $(HANDOFF) --out $(HANDOFF)/MANIFEST.tsv

@@ -11,14 +11,13 @@ SRAMs. The tiles are merged into the block's GDS, so the chip places
 ``cpr_top`` alone. Ports, packets and registers are given in the interface
 specification.
 
-Figures below name the run that produced them. ``cpr_top-grid`` and
-``cpr_tile-outline`` are the sign-off runs of the final databases (records
-in runs/). Figures marked ``cpr_top-outline`` and ``handoff-views`` come
-from the run before the top's power grid was rebuilt, on the same netlist
-and floorplan, and are estimates for the final database until the hand-off
-is rebuilt from it. The block is not signed off: the sign-off's drop
-analysis reads over 2% at the tiles' single nodes (see "Power" and "Open
-items").
+Every figure below names the run that produced it, and every table of
+figures is written by ``flow/integration_figures.py`` (``make
+integration-figures``) from the reports of the final databases, so a new
+layout renews them. ``clean-signoff-1.1`` is the build and sign-off of
+release 1.1 from a clean checkout (runs/clean-signoff-1.1.rst). The block
+is not signed off: the sign-off's drop analysis reads over 2% at the tiles'
+single nodes (see "Power" and "Open items").
 
 Outline and orientation
 -----------------------
@@ -79,31 +78,26 @@ Ports        Budget at SS                                            Load or dri
 ===========  ======================================================  =============
 
 The 470 ps are the chip's share of a period of 941 ps, after 28 ps of
-setup uncertainty. The block uses the rest, and its paths to the
-``dm_`` pins still have 73 ps to spare at the slower corner
-(``handoff-views``, replay of the hand-off SDC). A chip timing run that uses
-the Liberty view sees the interface at the ``clk`` pin instead. The worst
+setup uncertainty. The block uses the rest. A chip timing run that uses the
+Liberty view sees the interface at the ``clk`` pin instead. The worst
 figures over all ``eq_`` and ``dm_`` pins, with a sharp edge at every pin
-and 10 fF on each ``dm_`` pin, are these (``handoff-views``, the top's own
-timing):
+and 10 fF on each ``dm_`` pin, are these, from the top's own timing. The
+last column is the largest difference between the Liberty view and that
+timing over all four figures, against a tolerance of 2 ps on setup and hold
+and 2% on clock-to-output.
 
-======  =============  ============  =======================  =======================
-Corner  ``eq_`` setup  ``eq_`` hold  ``dm_`` clock-to-output  ``dm_`` clock-to-output
-                                     latest                   earliest
-======  =============  ============  =======================  =======================
-SS      160.7 ps       148.3 ps      586.5 ps                 412.6 ps
-TT      98.9 ps        121.9 ps      427.1 ps                 308.3 ps
-FF      71.2 ps        112.8 ps      338.4 ps                 247.9 ps
-======  =============  ============  =======================  =======================
+.. include:: figures/stream.rst
 
 Each figure includes the 5% early and late derates of the block's own
 sign-off. The Liberty view's setup and hold tables already hold them, but
 its clock-to-output arcs do not: time the instance with
 ``set_timing_derate -cell_delay`` at 0.95 early and 1.05 late, and with
-no check derate. With that, the view agrees with the block's own timing
-within 0.0 ps on setup and hold and within 7 ps (1.3%) on clock-to-output,
-where its tables are read between sparse load points
-(runs/handoff-views.rst). The view's clock-tree arcs were not compared.
+no check derate. A clock-to-output table is indexed by the pin's whole
+load, its own capacitance (the block's wire to the pin, up to 7.4 fF on a
+``dm_`` pin) plus the chip's, as every timer reads Liberty. Its points run
+from the pin's own capacitance through 1.25, 2.5, 5, 7.5, 10, 12.5, 15, 20,
+30 and 46 fF to 92 fF, and its slews from 0 to 160 ps and the pin's limit.
+The view's clock-tree arcs were not compared with the block's own timing.
 
 Routing over the block
 ----------------------
@@ -134,34 +128,22 @@ otherwise must repeat that analysis.
 
 The specification allows a static drop of 3% on each rail: 2% in the top
 and 1% in the tile. The top's analysis loads each tile with that tile's own
-power in the sustained workload (17.97 mW at TT) and adds 3 mW to each
-SRAM, and the block as a whole takes 217.2 mW (``cpr_top-grid``).
+power in the sustained workload and adds 3 mW to each SRAM.
 
 The sign-off's analysis loads each tile at the centre of its pins, all at
-one x, so its figure at the tiles' nodes (2.97% VDD, 2.24% VSS) overstates
-the drop there. With each tile's current spread along its pins, the
-project's own analysis reads 1.18% and 1.57%, and every pin other than a
-tile's reads under 2% in the sign-off's own files. The chip's analysis
+one x, so its figure at the tiles' nodes overstates the drop there. With
+each tile's current spread along its pins, the project's own analysis
+reads under 2% on both rails, and every pin other than a tile's reads under
+2% in the sign-off's own files (runs/cpr_top-grid.rst). The chip's analysis
 should load the block the same way, or use these figures.
 
-============================================  ==========================================  ====================
-Power-grid figure                             Value                                       Run
-============================================  ==========================================  ====================
-bumps assumed by the drop analysis            16 columns 25 um apart from x = 7.359 um,   ``cpr_top-grid``
-                                              alternating VDD and VSS, in 4 rows 50 um
-                                              apart from y = 17.745 um: 32 bumps a rail,
-                                              50 um apart, 16 um pads, each fed onto the
-                                              M9 straps of its rail under the pad
-M8 and M9 straps                              see above; a third of each layer a rail     ``cpr_top-grid``
-                                              in the spine, M8 18.5% a rail over tiles
-static drop, top, sign-off (limit 2%)         VDD 2.97% (20.8 mV), VSS 2.24% (15.7 mV),   ``cpr_top-grid``
-                                              both at a tile's single analysis node
-static drop, top, tiles spread (own check)    VDD 1.18% (8.3 mV), VSS 1.57% (11.0 mV)     ``cpr_top-grid``
-static drop, tile (limit 1%)                  0.48% (3.39 mV)                             ``cpr_tile-outline``
-grid DRC markers in the top                   none beyond a stock block's rules           ``cpr_top-grid``
-free M7 tracks open over the whole height     1,820 of 2,030; 99.5% of the free tracks'   ``clean-signoff``
-                                              length is open
-============================================  ==========================================  ====================
+.. include:: figures/power.rst
+
+The drop analysis assumes 16 columns of bumps 25 um apart from
+x = 7.359 um, alternating VDD and VSS, in 4 rows 50 um apart from
+y = 17.745 um: 32 bumps a rail, 50 um apart, each a 16 um pad fed onto the
+M9 straps of its rail under it. The grid's DRC in the top shows no class of
+marker beyond a stock block's.
 
 Clock
 -----
@@ -171,29 +153,24 @@ takes the rising edge, and the block has no other clock. Its tree starts at
 a BUFx16f behind the pin, and its leaves reach the registers after the
 insertion delays below.
 
-=====================================  ==============  ==============  ==============  =====================
-Figure                                 SS              TT              FF              Run
-=====================================  ==============  ==============  ==============  =====================
-mean clock arrival at the registers    234.3 ps        181.5 ps        154.2 ps        ``cpr_top-outline``
-shortest clock-tree path, rising edge  207 ps          159 ps          134 ps          ``handoff-views``
-longest clock-tree path, rising edge   261 ps          203 ps          171 ps          ``handoff-views``
-minimum period in the view             922.4 ps        734.6 ps        643.0 ps        ``handoff-views``
-=====================================  ==============  ==============  ==============  =====================
+.. include:: figures/clock.rst
 
-The tree's skew is 19.5 ps, and the registers on port paths lie within
-8.9 ps of the mean arrival at every corner (limit 30 ps). The slowest clock
-pin edge at TT is 27.2 ps (limit 60 ps), all from ``cpr_top-outline``. The
+The registers on port paths must lie within 30 ps of the mean arrival at
+every corner, and the slowest clock-pin edge at TT within 60 ps. The
 block's sign-off took 28 ps of setup and 8 ps of hold uncertainty, so the
 chip's jitter and its skew between the block and its neighbours must fit in
 those.
 
 The chip's clock tree must treat the ``clk`` pin as a sink with the block's
 insertion delay, as the block's own tree treats its tiles. The clock then
-reaches the pin about 234 ps (SS) ahead of the equalizer's and demapper's
-registers, and the block's registers together with them. The view's
-clock-tree arcs give the chip's tree builder these delays. The figures hold
-for a sharp edge at the pin. The pin loads 2.46 fF, and a 40 ps edge adds
-about 8 ps of insertion delay at SS.
+reaches the pin by the mean arrival above ahead of the equalizer's and
+demapper's registers, and the block's registers together with them. The
+view's clock-tree arcs give the chip's tree builder these delays. The
+figures hold for a sharp edge at the pin. The port budgets in the hand-off
+SDC count from one register near that mean,
+``u_window.previous_sum[190]$_SDFF_PP0_`` on the final database of
+``clean-signoff-1.1``, named in each ``set_input_delay`` and
+``set_output_delay``.
 
 Reset
 -----
@@ -230,7 +207,7 @@ Chains                                                    Flops (top + tile)    
 ========================================================  =====================  ========
 
 The lengths were measured by a shift through every chain of the final gate
-netlist (runs/check-scan-cpr_top.txt). Shift runs at up to 100 MHz with
+netlist (``clean-signoff-1.1``, runs/check-scan-cpr_top.txt). Shift runs at up to 100 MHz with
 ``scan_en`` at 1, which also opens every clock gate. ``scan_in`` and
 ``scan_out`` have 200 ps budgets, and ``scan_en`` has 376 ps. In
 functional use ``scan_en`` must be held at 0: the functional constraints
@@ -269,19 +246,21 @@ File                            Content
 
 The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT
 at 0.70 V and 25 C, FF at 0.77 V and 0 C. Sign-off timed the block in
-``func`` and ``shift`` at all three (``cpr_top-outline``).
+``func`` and ``shift`` at all three (``clean-signoff-1.1``).
 
 Open items
 ----------
 
-* The sign-off's drop analysis reads 2.97% on VDD and 2.24% on VSS against
-  2%, at the tiles' single analysis nodes only; with the tiles' current
-  spread along their pins the block reads 1.18% and 1.57% (see "Power").
+* The sign-off's drop analysis reads over 2% at the tiles' single analysis
+  nodes only; with the tiles' current spread along their pins the block
+  reads under 2% (see "Power").
 * The SRAMs have empty layouts in the GDS and typical-only timing, so the
   GDS is not complete for tape-out, and every figure that rests on the SRAMs
   is an estimate.
 * The views' clock-to-output arcs carry no derate (see "Stream
   interfaces"), and their clock-tree arcs were not compared with the
   block's own timing.
+* The spare cells that a metal-only change would need are not in release
+  1.1.
 * The ASAP7 technology LEF has no antenna rules, so the pins carry no
   antenna figures.
