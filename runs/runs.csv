@@ -14,3 +14,4 @@ cpr_top-route,cpr_top,8_final and GDS (sign-off FAIL: lvs clocks equiv rtl ir),3
 cpr_top-outline,cpr_top,8_final and GDS (sign-off FAIL: ir drc),18.6,0.0,10.4,0,2396,4896.5,39369
 cpr_top-grid,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes),16.5,0.0,10.1,0,0,4822.1,38428
 cpr_tile-bench,cpr_tile,8_final and GDS (sign-off PASS; own bench),23.7,0.0,9.7,0,0,3508.1,27201
+clean-signoff-1.1,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; new tile views),20.8,0.0,7.1,0,0,4795.7,38008
