@@ -49,9 +49,19 @@ DRC beyond stock rules               none                 none
 ===================================  ===================  ===================
 
 The hand-off built by that run (56 files with their manifest) passed its
-view comparison. The integration notes in it were those of commit 03264ea;
-the notes with the final figures follow in the tagged commit and are
-rebuilt into the hand-off by ``make handoff`` from it.
+view comparison, with the integration notes of commit 03264ea.
+
+Hand-off from a clean checkout
+------------------------------
+
+``make handoff THREADS=6`` was then run in a fresh clone of commit bf75182,
+which carries the integration notes with the final figures, with an empty
+build folder. It rebuilt both levels and their views and assembled 61
+files with the manifest (the figure tables now among them). The rebuilt
+DEFs, GDSs and SS views of both levels are byte for byte those of
+``clean-signoff-1.1`` (the same SHA-256), and the view comparison passed at
+SS, TT and FF with 0.0 ps. The tagged commit adds only this record, which
+the hand-off copies among its records.
 
 Not judged by these runs: the SRAMs' layouts, which are empty, and their
 timing, which rests on typical-only views; the tile's inside by the top's
