@@ -18,6 +18,7 @@ TILE_SETTINGS := flow/settings/cpr_tile.tcl
 TOP_SETTINGS := flow/settings/cpr_top.tcl
 TILE_SDC := flow/constraints/cpr_tile.sdc
 TOP_SDC := flow/constraints/cpr_top.sdc
+SPARES := $(SCRIPTS)/spares.tcl
 
 # the tile's views for the top: LEF, and Liberty at each corner
 CORNERS := ss ff tt
@@ -88,19 +89,19 @@ $(TILE)/2_pdn.odb: $(TILE)/1_floorplan.odb $(SCRIPTS)/pdn.tcl $(COMMON) $(TILE_S
 $(TILE)/3_scan.odb: $(TILE)/2_pdn.odb $(SCRIPTS)/scan.tcl flow/slice_place.py $(COMMON) $(TILE_SETTINGS)
 	$(call stage,$^,$(tile_env) $(call pnr_command,$(SCRIPTS)/scan.tcl,$(TILE)/logs/3_scan.log))
 
-$(TILE)/4_place.odb: $(TILE)/3_scan.odb $(SCRIPTS)/place.tcl $(COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+$(TILE)/4_place.odb: $(TILE)/3_scan.odb $(SCRIPTS)/place.tcl $(SPARES) $(COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(call stage,$^,$(tile_env) $(call pnr_command,$(SCRIPTS)/place.tcl,$(TILE)/logs/4_place.log))
 
-$(TILE)/5_cts.odb: $(TILE)/4_place.odb $(SCRIPTS)/cts.tcl $(COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+$(TILE)/5_cts.odb: $(TILE)/4_place.odb $(SCRIPTS)/cts.tcl $(SPARES) $(COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(call stage,$^,$(tile_env_corners) $(call pnr_command,$(SCRIPTS)/cts.tcl,$(TILE)/logs/5_cts.log))
 
-$(TILE)/6_grt.odb: $(TILE)/5_cts.odb $(SCRIPTS)/grt.tcl $(COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+$(TILE)/6_grt.odb: $(TILE)/5_cts.odb $(SCRIPTS)/grt.tcl $(SPARES) $(COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(call stage,$^,$(tile_env_corners) $(call pnr_command,$(SCRIPTS)/grt.tcl,$(TILE)/logs/6_grt.log))
 
-$(TILE)/7_route.odb: $(TILE)/6_grt.odb $(SCRIPTS)/route.tcl $(COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+$(TILE)/7_route.odb: $(TILE)/6_grt.odb $(SCRIPTS)/route.tcl $(SPARES) $(COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(call stage,$^,$(tile_env_corners) $(call pnr_command,$(SCRIPTS)/route.tcl,$(TILE)/logs/7_route.log))
 
-$(TILE)/8_final.odb: $(TILE)/7_route.odb $(SCRIPTS)/final.tcl $(COMMON) $(TILE_SETTINGS) $(TILE_SDC)
+$(TILE)/8_final.odb: $(TILE)/7_route.odb $(SCRIPTS)/final.tcl $(SPARES) $(COMMON) $(TILE_SETTINGS) $(TILE_SDC)
 	$(call stage,$^,$(tile_env_corners) $(call pnr_command,$(SCRIPTS)/final.tcl,$(TILE)/logs/8_final.log))
 
 # one session for each corner, with only that corner's Liberty loaded, and no driving cell in the SDC
@@ -139,20 +140,20 @@ $(TOP)/2_pdn.odb: $(TOP)/1_floorplan.odb $(SCRIPTS)/pdn.tcl $(COMMON) $(TOP_SETT
 $(TOP)/3_scan.odb: $(TOP)/2_pdn.odb $(SCRIPTS)/scan.tcl $(COMMON) $(TOP_SETTINGS)
 	$(call stage,$^,$(top_env) $(call pnr_command,$(SCRIPTS)/scan.tcl,$(TOP)/logs/3_scan.log))
 
-$(TOP)/4_place.odb: $(TOP)/3_scan.odb $(SCRIPTS)/place.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/4_place.odb: $(TOP)/3_scan.odb $(SCRIPTS)/place.tcl $(SPARES) $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(call stage,$^ $(call TILE_LIB,ss),$(top_env) $(call pnr_command,$(SCRIPTS)/place.tcl,$(TOP)/logs/4_place.log))
 
-$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(SCRIPTS)/cts.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/5_cts.odb: $(TOP)/4_place.odb $(SCRIPTS)/cts.tcl $(SPARES) $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(call stage,$^ $(foreach corner,ss ff,$(call TILE_LIB,$(corner))),\
 	  $(top_env_corners) $(call pnr_command,$(SCRIPTS)/cts.tcl,$(TOP)/logs/5_cts.log))
 
-$(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(SCRIPTS)/grt.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/6_grt.odb: $(TOP)/5_cts.odb $(SCRIPTS)/grt.tcl $(SPARES) $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(call stage,$^,$(top_env_corners) $(call pnr_command,$(SCRIPTS)/grt.tcl,$(TOP)/logs/6_grt.log))
 
-$(TOP)/7_route.odb: $(TOP)/6_grt.odb $(SCRIPTS)/route.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/7_route.odb: $(TOP)/6_grt.odb $(SCRIPTS)/route.tcl $(SPARES) $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(call stage,$^,$(top_env_corners) $(call pnr_command,$(SCRIPTS)/route.tcl,$(TOP)/logs/7_route.log))
 
-$(TOP)/8_final.odb: $(TOP)/7_route.odb $(SCRIPTS)/final.tcl $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
+$(TOP)/8_final.odb: $(TOP)/7_route.odb $(SCRIPTS)/final.tcl $(SPARES) $(COMMON) $(TOP_SETTINGS) $(TOP_SDC)
 	$(call stage,$^,$(top_env_corners) $(call pnr_command,$(SCRIPTS)/final.tcl,$(TOP)/logs/8_final.log))
 
 # the top's own views, for the hand-off
@@ -274,6 +275,7 @@ handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_OPEN_LEF) $(HANDOF
 	@for level in $(HANDOFF_LEVELS); do \
 	  mkdir -p $(HANDOFF)/$$level && \
 	  cp build/$$level/final.gds $(HANDOFF)/$$level/$$level.gds && cp build/$$level/final.v $(HANDOFF)/$$level/$$level.v || exit 1; \
+	  cp build/$$level/reports/spares.tsv $(HANDOFF)/$$level/$${level}_spares.tsv || exit 1; \
 	  for mode in $(HANDOFF_MODES); do cp build/$$level/views/$${level}_$$mode.sdc $(HANDOFF)/$$level/ || exit 1; done; \
 	  for corner in $(CORNERS); do \
 	    cp build/$$level/views/$${level}_$$corner.lib build/$$level/views/$${level}_$$corner.spef $(HANDOFF)/$$level/ || exit 1; \

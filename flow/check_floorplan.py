@@ -283,13 +283,17 @@ def main():
         tile_follow = trace_chain(tile)
         tile_lengths = [len(tile_follow(tile["pins"][f"scan_in[{chain}]"]["net"])[0]) for chain in range(2)]
         tile_length = min(tile_lengths)
-    flops = sum(1 for component in cells.values() if component["master"].startswith("SDFH"))
+    # Spare flops stay off the chains until a fix puts one to use.
+    spares = [name for name in cells if unescape(name).startswith("spare_")]
+    flops = sum(1 for name, component in cells.items()
+                if component["master"].startswith("SDFH") and not unescape(name).startswith("spare_"))
     stitched = sum(lengths)
     balanced = max(lengths) - min(lengths) <= 1
     checker.check("scan chains", not broken and balanced and stitched == flops,
                   f"{chains} chains of {min(lengths)} to {max(lengths)} flops" +
                   (f" plus {tile_length} in the tile" if tile_length else "") +
-                  f", {stitched} of {flops} flops stitched" + (f"; broken: {broken}" if broken else ""))
+                  f", {stitched} of {flops} flops stitched" + (f"; broken: {broken}" if broken else "")
+                  + (f"; {len(spares)} spare cells left out" if spares else ""))
 
     # thresholds: SLVT at most 35% of the cells
     flavours = [re.search(r"_ASAP7_75t_(SL|L|R)$", component["master"]) for component in cells.values()]

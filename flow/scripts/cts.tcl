@@ -1,6 +1,7 @@
 # Stage 5: clock tree, then setup and hold repair with the slow and fast corners
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_stage 4_place
 set_clock_wires
@@ -125,6 +126,247 @@ set ::clock_tree_built 1
 read_constraints
 set_clock_wires
 estimate_parasitics -placement
+
+# scan chains again, by clock leaf
+# Each chain keeps its flops, grouped by the leaf that clocks them. The groups run from the latest early arrival to
+# the earliest, so a step between leaves launches from the later one and needs no hold buffer. Inside a group the
+# flops follow the nearest neighbour. A top segment ends with the group nearest its tile's scan_in pin.
+proc repeater {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# the flop whose SI a net reaches through repeaters
+proc next_in_chain {net} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        return $inst
+      }
+      if {[repeater $inst]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+# the pin where the chain's end is cut from the last flop: walking back from the end through repeaters, it moves up
+# to a repeater's input only while every net on the way feeds nothing else, so a repeater that also drives logic
+# keeps its input
+proc chain_end_pin {end} {
+  set pin $end
+  set cut $end
+  set shared 0
+  set net [$end getNet]
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "scan: no driver ahead of [$end getName]"
+    }
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      return [list $cut $inst]
+    }
+    if {![repeater $inst]} {
+      error "scan: [$inst getName] stands in the chain ahead of [$end getName]"
+    }
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 1} {
+      set shared 1
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set pin $iterm
+        set net [$iterm getNet]
+      }
+    }
+    if {!$shared} {
+      set cut $pin
+    }
+  }
+}
+
+proc clock_point {inst} {
+  lassign [[$inst findITerm CLK] getAvgXY] found x y
+  return [list $x $y]
+}
+
+# nearest-neighbour walk through a group from a point
+proc walk {flops x y} {
+  set order {}
+  while {[llength $flops] > 0} {
+    set best 0
+    set best_distance ""
+    set index 0
+    foreach flop $flops {
+      lassign [clock_point $flop] flop_x flop_y
+      set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+      if {$best_distance eq "" || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    lappend order $flop
+    set flops [lreplace $flops $best $best]
+    lassign [clock_point $flop] x y
+  }
+  return $order
+}
+
+# repeaters left without loads go, with whatever fed only them
+proc remove_unloaded {net} {
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} return
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} return
+  }
+  set driver [driver_of $net]
+  if {$driver ne "" && ![repeater [$driver getInst]]} return
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_unloaded $input
+    }
+  }
+  odb::dbNet_destroy $net
+}
+
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "cpr_tile" && [regexp {u_tile_(\d+)} [$inst getName] -> index]} {
+    dict set tiles $index $inst
+  }
+}
+set chains [open $out/reports/scan_chains.txt w]
+set steps 0
+set crossings 0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set input [$block findBTerm "scan_in\[$chain\]"]
+  if {$design eq "cpr_tile"} {
+    set end_name "scan_out\[$chain\]"
+    set end [$block findBTerm $end_name]
+  } else {
+    set tile [dict get $tiles [expr {$chain / 2}]]
+    set end_name "[$tile getName]/scan_in\[[expr {$chain % 2}]\] -> scan_out\[$chain\]"
+    set end [$tile findITerm "scan_in\[[expr {$chain % 2}]\]"]
+  }
+
+  # the chain as it stands
+  set flops {}
+  set net [$input getNet]
+  while {[set flop [next_in_chain $net]] ne ""} {
+    lappend flops $flop
+    set net [[$flop findITerm QN] getNet]
+  }
+  lassign [chain_end_pin $end] end_pin last
+  if {[llength $flops] == 0 || $last ne [lindex $flops end]} {
+    error "scan: chain $chain does not run from scan_in\[$chain\] to $end_name"
+  }
+  set entry [[[lindex $flops 0] findITerm SI] getNet]
+
+  # groups by leaf, with their mean early arrival
+  set groups [dict create]
+  foreach flop $flops {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+  }
+  set arrivals {}
+  dict for {leaf members} $groups {
+    set sum 0.0
+    foreach flop $members {
+      set sum [expr {$sum + [get_property [get_pins [$flop getName]/CLK] arrival_min_rise]}]
+    }
+    lappend arrivals [list $leaf [expr {$sum / [llength $members]}]]
+  }
+  set leaves [lmap item [lsort -real -decreasing -index 1 $arrivals] { lindex $item 0 }]
+  if {$design ne "cpr_tile"} {
+    lassign [$end getAvgXY] found end_x end_y
+    set nearest ""
+    foreach leaf $leaves {
+      foreach flop [dict get $groups $leaf] {
+        lassign [clock_point $flop] x y
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $leaf
+          set nearest_distance $distance
+        }
+      }
+    }
+    set leaves [concat [lsearch -all -inline -exact -not $leaves $nearest] [list $nearest]]
+  }
+
+  # order: each group from where the last one stopped; the top's last group walked back from its tile's pin
+  set box [$input getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set order {}
+  foreach leaf $leaves {
+    if {$design ne "cpr_tile" && $leaf eq [lindex $leaves end]} {
+      lappend order {*}[lreverse [walk [dict get $groups $leaf] $end_x $end_y]]
+    } else {
+      lappend order {*}[walk [dict get $groups $leaf] $x $y]
+    }
+    lassign [clock_point [lindex $order end]] x y
+  }
+
+  # stitch
+  set old_nets {}
+  set previous $entry
+  foreach flop $order {
+    set scan_input [$flop findITerm SI]
+    lappend old_nets [[$scan_input getNet] getName]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  lappend old_nets [[$end_pin getNet] getName]
+  $end_pin disconnect
+  $end_pin connect $previous
+  foreach name [lsort -unique $old_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      remove_unloaded $net
+    }
+  }
+
+  incr steps [expr {[llength $order] - 1}]
+  incr crossings [expr {[llength $leaves] - 1}]
+  puts $chains "chain $chain scan_in\[$chain\] [llength $order] $end_name"
+  puts $chains "  [join [lmap flop $order { $flop getName }] "\n  "]"
+}
+close $chains
+puts "scan: $scan_chains chains stitched again, $crossings of $steps steps between leaves"
+estimate_parasitics -placement
 report_clock_skew > $out/reports/5_cts.skew.rpt
 report_stage 5_cts_tree
 
@@ -157,12 +399,14 @@ while {[llength $nets] > 0} {
 }
 puts "scan_en: $sized buffers and inverters sized up"
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# Hold is repaired to the margin and no further: ends that already meet it get no padding.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 5_cts
+check_spares 5_cts
 run_hook cts_done
 write_stage 5_cts

@@ -1,6 +1,7 @@
 # Stage 6: global routing, repair on its wires, and a clean route for the router
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_clocked_stage 5_cts
 run_hook grt
@@ -14,7 +15,8 @@ report_stage 6_grt_first
 # scan_en is held by case analysis, which would leave it unbuffered, and the margin covers the extracted wires
 repair_design -case_ports -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# Hold is repaired to the margin and no further: ends that already meet it get no padding.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 
@@ -23,5 +25,6 @@ set ::overflow 0
 estimate_parasitics -global_routing
 report_stage 6_grt
 report_route 6_grt
+check_spares 6_grt
 run_hook grt_done
 write_stage 6_grt

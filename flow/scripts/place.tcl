@@ -1,6 +1,7 @@
 # Stage 4: global placement, repair and detailed placement
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_stage 3_scan
 run_hook place
@@ -24,7 +25,12 @@ if {$design eq "cpr_top"} {
 }
 
 # timing-driven placement from the scan stage's places, around the tile's fixed bit slices
-global_placement -timing_driven -virtual_cts -skip_initial_place -density $place_density
+# The placer only weights nets here and changes no cells. Its own repair passes time the unsized netlist while the
+# cells are still spreading, where paths read hundreds of picoseconds worse than after repair, and buy buffers for it.
+global_placement -timing_driven -virtual_cts -skip_initial_place -density $place_density -keep_resize_below_overflow 0
+
+# spare clusters, clear of the fixed bit slices, macro halos and channels
+place_spares
 write_def $out/4_gpl.def
 
 # repair
@@ -49,6 +55,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_stage 4_place
+check_spares 4_place
 run_hook place_done
 write_stage 4_place
 write_def $out/4_place.def

@@ -56,6 +56,13 @@ set scan_chains 16
 set place_density 0.60
 set setup_margin 0
 
+# spares: clusters of these cells, each with a TIELO and a TIEHI, on a grid of columns by rows over the spine
+set spare_cells {INVx2 INVx2 BUFx2 NAND2x1 NAND2x1 NOR2x1 AOI22x1 OAI22x1 AO22x1 SDFHx1}
+set spare_ties {TIELOx1 TIEHIx1}
+set spare_flavour _ASAP7_75t_R
+set spare_grid {2 17}
+set spare_region spine
+
 # clock tree: estimated on M5, SLVT buffers, skew bounded so port registers stay near the mean arrival
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
