@@ -248,6 +248,32 @@ The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT
 at 0.70 V and 25 C, FF at 0.77 V and 0 C. Sign-off timed the block in
 ``func`` and ``shift`` at all three (``clean-signoff-1.1``).
 
+Spare cells
+-----------
+
+From release 1.2 each level carries spare cells for fixes that change
+metal only. A cluster holds two INVx2, a BUFx2, two NAND2x1, a NOR2x1, an
+AOI22x1, an OAI22x1, an AO22x1 (a two-input mux with one of the inverters
+on its select) and an SDFHx1, all RVT, with a TIELO and a TIEHI of its own.
+The tile has 26 clusters on a grid of 13 by 2 over its core, and the top 34
+on a grid of 2 by 17 over the spine, none in a channel or a halo. Every
+spare input, the flop's clock included, is tied to its cluster's TIELO, and
+every output is open. The hand-off's ``cpr_tile_spares.tsv`` and
+``cpr_top_spares.tsv`` give each spare's name, cell, lower-left corner and
+orientation, and for each flop the nearest clock leaf and the nearest leaf
+with no clock gate above it, with their distances. All registers keep
+their RTL polarity, so a register's D is its next state as the RTL writes
+it.
+
+A metal-only fix takes the nearest cluster that has the cells it needs. It
+cuts the chosen spare's inputs from the tie net on M1 and M2, routes them
+to the signals of the fix, cuts the load that the fix changes from its old
+driver and routes it to the spare's output. A spare flop is clocked from
+the leaf that its function needs (a gated leaf where it must hold with its
+neighbours, an ungated one where it must not), and is threaded into the
+nearest scan chain, which changes that chain's length and parity. The
+cells, their sites and all layers below M1 stay as they are.
+
 Open items
 ----------
 
@@ -260,7 +286,7 @@ Open items
 * The views' clock-to-output arcs carry no derate (see "Stream
   interfaces"), and their clock-tree arcs were not compared with the
   block's own timing.
-* The spare cells that a metal-only change would need are not in release
-  1.1.
+* The spare cells and the figures of release 1.2 are not in the figure
+  tables yet, which are those of release 1.1.
 * The ASAP7 technology LEF has no antenna rules, so the pins carry no
   antenna figures.
