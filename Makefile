@@ -316,11 +316,13 @@ top-sources: $(TOP)/8_final.odb flow/power_sources.py
 
 # sign-off: every level from its sources to GDS, the command at each level, tile first, then the project's own checks
 -include flow/checks.mk
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff-tile: $(TILE)/final.gds $(TILE_LEF)
-	signoff run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/cpr_tile
+	signoff run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cpr_tile
 signoff-top: $(TOP)/final.gds
-	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/cpr_top
+	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cpr_top
 signoff: gds
 	@status=0; \
 	$(MAKE) handoff || status=1; \
