@@ -23,14 +23,14 @@ def group_of(instance, cell):
         return "SRAMs"
     if not cell.endswith(("_R", "_L", "_SL")):
         return "blocks"
+    if leaf.startswith("spare"):
+        return "spare cells"
     if cell.startswith("ICG"):
         return "clock gates"
     if cell.startswith(("SDF", "DFF")):
         return "flops"
     if "clkbuf" in instance:
         return "clock buffers"
-    if leaf.startswith("spare"):
-        return "spare cells"
     if leaf == "hold":
         return "hold buffers"
     if leaf in REPAIR:
