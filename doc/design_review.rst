@@ -283,8 +283,8 @@ Recovery plan review
 The plan for release 1.2 (specification, "Area and power recovery") was
 read by a reviewer who had only the requirements and the specification,
 and who worked each case below by hand, with cell sizes and the clock
-flop's energy taken from the kit. The plan was changed for each row. A
-row whose last column says "not yet run" has no run behind it yet.
+flop's energy taken from the kit. The plan was changed for each row, and
+the last column names the run or record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ row whose last column says "not yet run" has no run behind it yet.
      - Synthesis writes a phase list, the proof reads it as inverted matches
        with ``scan_en`` at 0, spares are left out by their list, and a
        wrong entry must fail the proof.
-     - not yet run
+     - runs/synthesis-recovery.rst: proofs with the phase list pass and a wrong entry fails; sign-off's RTL check rejects inverted registers, so none is inverted
    * - Q2
      - The cut needed is 6.57 mW. Inverters and hold buffers give at most
        7.3 mW, only if every register is stored inverted, and the spares
@@ -314,14 +314,14 @@ row whose last column says "not yet run" has no run behind it yet.
      - The buffer step comes first, with the cause of placement's 365 ps
        miss traced and fixed at both levels; each step's saving is taken
        from its own run.
-     - not yet run
+     - runs/placement-buffers.rst, runs/scan-spares.rst: the buffer step saved under 0.2 mW; the block misses 210.5 mW (listed)
    * - Q3
      - With spares and ties a tile goes from 56.2% to 56.7% and the top to
        52.0%, on an outline fixed at RTL freeze.
      - medium
      - Spares go in only after the buffer step frees area; utilization is
        reported with spares and ties.
-     - not yet run
+     - runs/check-floorplan-cpr_*-8_final.txt of ``clean-signoff-1.2``, spares and ties counted
    * - Q4
      - Two rows of 13 clusters between the tile's slices do not fit (a
        cluster is 4.75 um wide, the three slice columns 4.05 um), and
@@ -330,13 +330,13 @@ row whose last column says "not yet run" has no run behind it yet.
      - medium
      - A 13 by 2 grid over the whole tile core, inserted after the slice
        registers are placed and fixed.
-     - not yet run
+     - ``clean-signoff-1.2``: spares at every stage, slice retention per tile (runs/slice-retention-8_final.txt)
    * - Q5
      - Clusters in the tile's eastern 62 um leave its west end 93 to 150 um
        from any spare.
      - medium
      - The same grid: no logic more than about 16 um from a cluster.
-     - not yet run
+     - runs/scan-spares.rst (13 by 2 grid over the tile core)
    * - Q6
      - An extra stage on one ``dm_`` bit breaks the fixed latency, and a
        full stage needs 291 flops against 34 spare flops.
@@ -348,34 +348,35 @@ row whose last column says "not yet run" has no run behind it yet.
      - A spare flop on a gated leaf repeats the previous block's value when
        the slot behind it is a gap.
      - medium
-     - Spare flops join only ungated leaves, and the hand-off names each
-       one's leaf.
-     - not yet run
+     - Spare flops stay unclocked (tied), and the hand-off names each
+       one's nearest leaf and nearest ungated leaf, so a fix joins the one
+       that its function needs.
+     - runs/scan-spares.rst: spare flops tied, the hand-off names the nearest leaf and the nearest ungated leaf
    * - Q8
      - Without the phase list, a fix that inverts D of a control bit stored
        inverted makes it reset to 1.
      - medium
      - The phase list is handed off with the spare list, and the
        specification works the example.
-     - not yet run
+     - no register is stored inverted (runs/synthesis-recovery.rst), so no phase list is needed
    * - Q9
      - Hold-buffer counts disagreed between the plan's sections (1,405 by
        kind against 1,428 in all).
      - medium
      - All counts by kind from one named database, before and after.
-     - not yet run
+     - runs/scan-spares.rst (hold buffers by kind on the final netlists of 1.1 and 1.2)
    * - Q10
      - Groups ordered along the chain's path leave about half of the steps
        between leaves capturing on a later leaf, up to 23 ps short of hold.
      - low
      - Groups follow from the latest clock arrival to the earliest.
-     - not yet run
+     - runs/scan-spares.rst: 33 top hold buffers, all at scan inputs
    * - Q11
      - Whether the tiles restitch their chains was left open, which leaves
        640 hold buffers in the tiles.
      - low
      - Both levels restitch in their own flows.
-     - not yet run
+     - runs/scan-spares.rst: the tile restitches its own chains (86 steps between leaves)
    * - Q12
      - A spare flop put to use with SE and SI tied low is a non-scan flop.
      - low
@@ -388,7 +389,7 @@ row whose last column says "not yet run" has no run behind it yet.
      - low
      - A TIEHI in each cluster, spares FIXED once inserted, the list
        written from the final database.
-     - not yet run
+     - runs/scan-spares.rst: a TIEHI in each cluster, spares fixed, the list from the final stage
    * - Q14
      - If the block-sum registers kept a sum through an empty slot, a
        window would count it twice.

@@ -14,8 +14,8 @@ specification.
 Every figure below names the run that produced it, and every table of
 figures is written by ``flow/integration_figures.py`` (``make
 integration-figures``) from the reports of the final databases, so a new
-layout renews them. ``clean-signoff-1.1`` is the build and sign-off of
-release 1.1 from a clean checkout (runs/clean-signoff-1.1.rst). The block
+layout renews them. ``clean-signoff-1.2`` is the build and sign-off of
+release 1.2 from a clean checkout (runs/clean-signoff-1.2.rst). The block
 is not signed off: the sign-off's drop analysis reads over 2% at the tiles'
 single nodes (see "Power" and "Open items").
 
@@ -168,8 +168,8 @@ demapper's registers, and the block's registers together with them. The
 view's clock-tree arcs give the chip's tree builder these delays. The
 figures hold for a sharp edge at the pin. The port budgets in the hand-off
 SDC count from one register near that mean,
-``u_window.previous_sum[190]$_SDFF_PP0_`` on the final database of
-``clean-signoff-1.1``, named in each ``set_input_delay`` and
+``u_sum_tree.g_row[0].pair_register[141]$_DFF_P_`` on the final database
+of ``clean-signoff-1.2``, named in each ``set_input_delay`` and
 ``set_output_delay``.
 
 Reset
@@ -207,7 +207,7 @@ Chains                                                    Flops (top + tile)    
 ========================================================  =====================  ========
 
 The lengths were measured by a shift through every chain of the final gate
-netlist (``clean-signoff-1.1``, runs/check-scan-cpr_top.txt). Shift runs at up to 100 MHz with
+netlist (``clean-signoff-1.2``, runs/check-scan-cpr_top.txt). Shift runs at up to 100 MHz with
 ``scan_en`` at 1, which also opens every clock gate. ``scan_in`` and
 ``scan_out`` have 200 ps budgets, and ``scan_en`` has 376 ps. In
 functional use ``scan_en`` must be held at 0: the functional constraints
@@ -246,7 +246,7 @@ File                            Content
 
 The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT
 at 0.70 V and 25 C, FF at 0.77 V and 0 C. Sign-off timed the block in
-``func`` and ``shift`` at all three (``clean-signoff-1.1``).
+``func`` and ``shift`` at all three (``clean-signoff-1.2``).
 
 Spare cells
 -----------
@@ -286,7 +286,5 @@ Open items
 * The views' clock-to-output arcs carry no derate (see "Stream
   interfaces"), and their clock-tree arcs were not compared with the
   block's own timing.
-* The spare cells and the figures of release 1.2 are not in the figure
-  tables yet, which are those of release 1.1.
 * The ASAP7 technology LEF has no antenna rules, so the pins carry no
   antenna figures.

@@ -22,17 +22,18 @@ Timed on the finished global placement, the same netlist reads -250.8 ps
 over 322 ends, and every one of those ends finishes at +40 ps or better
 after routing (median +110 ps):
 
-====================================  ====  ==============  =======  ==========================================
-Ends (from, to)                       ends  after placement routed   why it differs
-====================================  ====  ==============  =======  ==========================================
-``rst_n`` to ``dm_data`` registers    153   -250.8          +92      334 ps of unsized buffers and 552 um of
-                                                                     wire become 180 ps and 319 um
-SRAM to ``pilot_sequencer.advance``   4     -126.7          +51      the SRAM is clocked 40 ps early after the
-                                                                     tree; placement sees ideal clocks
-``pilot_unit.quadrant``,              36    -112 / -101     +40/+58  756 ps of unsized logic becomes 653 ps
+=============================  ====  ===============  ========  =============================================
+Ends (from, to)                ends  after placement  routed    why they differ
+=============================  ====  ===============  ========  =============================================
+``rst_n`` to ``dm_data``       153   -250.8           +92       334 ps of unsized buffers and 552 um of wire
+registers                                                       become 180 ps and 319 um
+SRAM to                        4     -126.7           +51       the SRAM is clocked 40 ps early after the
+``pilot_sequencer.advance``                                     tree; placement sees ideal clocks
+``pilot_unit.quadrant``,       36    -112 / -101      +40/+58   756 ps of unsized logic becomes 653 ps
 ``min_search``
-``sum_data`` into the sum tree        5     -50.1           +103     wire 131 ps becomes 26 ps
-====================================  ====  ==============  =======  ==========================================
+``sum_data`` into the sum      5     -50.1            +103      wire 131 ps becomes 26 ps
+tree
+=============================  ====  ===============  ========  =============================================
 
 The port budgets, the tile views and the SDC are read alike at placement
 and after routing. Of the 9,937 routed rebuffers, 8,651 sit on paths with

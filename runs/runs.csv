@@ -15,3 +15,5 @@ cpr_top-outline,cpr_top,8_final and GDS (sign-off FAIL: ir drc),18.6,0.0,10.4,0,
 cpr_top-grid,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes),16.5,0.0,10.1,0,0,4822.1,38428
 cpr_tile-bench,cpr_tile,8_final and GDS (sign-off PASS; own bench),23.7,0.0,9.7,0,0,3508.1,27201
 clean-signoff-1.1,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; new tile views),20.8,0.0,7.1,0,0,4795.7,38008
+clean-signoff-1.2,cpr_tile,8_final and GDS (sign-off PASS; chains by leaf, spares, hold to the margin),26.3,0.0,10.2,0,0,3524.0,26888
+clean-signoff-1.2,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; chains by leaf, spares, hold to the margin),26.9,0.0,8.9,0,0,4689.9,36319

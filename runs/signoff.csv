@@ -1,30 +1,30 @@
 name,figure,value
-cpr_tile,cell_area_um2,3508.08
+cpr_tile,cell_area_um2,3502.55
 cpr_tile,core_area_um2,6275.35
 cpr_tile,die_area_um2,6426.05
 cpr_tile,excepted_endpoints,0
 cpr_tile,exceptions,2
-cpr_tile,hold_slack_ns,0.009742
+cpr_tile,hold_slack_ns,0.010151
 cpr_tile,period_ns,0.941
-cpr_tile,power_mw,17.9702
-cpr_tile,setup_slack_ns,0.023692
+cpr_tile,power_mw,17.9861
+cpr_tile,setup_slack_ns,0.026308
 cpr_tile,synth_cells,24457
 cpr_tile,timed_endpoints,9274
-cpr_tile,wire_length_um,113059
+cpr_tile,wire_length_um,115942
 cpr_top,bench_cycles,1554
 cpr_top,bench_latency_cycles,20
 cpr_top,bench_steady_end_ns,1457.61
 cpr_top,bench_steady_start_ns,47.05
 cpr_top,bench_symbols_per_cycle,16
-cpr_top,cell_area_um2,4714.14
+cpr_top,cell_area_um2,4582
 cpr_top,core_area_um2,71668.7
 cpr_top,die_area_um2,72288.8
 cpr_top,excepted_endpoints,0
 cpr_top,exceptions,2
-cpr_top,hold_slack_ns,0.01005
+cpr_top,hold_slack_ns,0.008929
 cpr_top,period_ns,0.941
-cpr_top,power_mw,217.066
-cpr_top,setup_slack_ns,0.016494
+cpr_top,power_mw,216.831
+cpr_top,setup_slack_ns,0.026903
 cpr_top,synth_cells,21619
 cpr_top,timed_endpoints,23062
-cpr_top,wire_length_um,389706
+cpr_top,wire_length_um,387071
