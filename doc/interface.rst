@@ -107,16 +107,16 @@ Fields are unsigned. Bits outside the fields read as 0 and ignore writes.
 Writes to an unused address or to a read-only register do nothing, and reads
 of an unused address return 0.
 
-=======  ==============  =======  ======  ================================================
-Address  Register        Bits     Reset   Function
-=======  ==============  =======  ======  ================================================
-0        ``PATTERN_LEN``  [11:0]  0       format pattern length in positions, minus 1
-1        ``PILOT_LEN``    [11:0]  0       pilot sequence length in entries, minus 1
-2        ``CONTROL``      [0]     1       ``pilot_enable``: pilots anchor the unwrap
-3        ``STATUS``       [1:0]   0       sticky flags, write 1 to clear
-4        ``PHASE``        [P-1:0] 0       decided phase U, read only
-5        ``INFO``         [15:0]  --      read only: [7:0] ``NUM_PHASES``, [15:8] latency 20
-=======  ==============  =======  ======  ================================================
+=======  ===============  =======  ======  ================================================
+Address  Register         Bits     Reset   Function
+=======  ===============  =======  ======  ================================================
+0        ``PATTERN_LEN``  [11:0]   0       format pattern length in positions, minus 1
+1        ``PILOT_LEN``    [11:0]   0       pilot sequence length in entries, minus 1
+2        ``CONTROL``      [0]      1       ``pilot_enable``: pilots anchor the unwrap
+3        ``STATUS``       [1:0]    0       sticky flags, write 1 to clear
+4        ``PHASE``        [P-1:0]  0       decided phase U, read only
+5        ``INFO``         [15:0]   --      read only: [7:0] ``NUM_PHASES``, [15:8] latency 20
+=======  ===============  =======  ======  ================================================
 
 ``STATUS`` bit 0, ``collision``, is set by a packet that arrives with
 ``eq_valid`` high. Such a packet is ignored whatever its opcode, so it never
@@ -197,7 +197,7 @@ Port             Dir  Width    Function
 ``dec_valid``    in   1        ``dec_phase`` and ``dly_data`` hold a block
 ``dec_phase``    in   P        decided phase U
 ``dly_data``     in   32       the same two symbols from the delay line
-``out_data``     out  32      derotated symbols
+``out_data``     out  32       derotated symbols
 ``scan_en``      in   1        scan shift enable
 ``scan_in``      in   2        scan chain inputs
 ``scan_out``     out  2        scan chain outputs

@@ -34,16 +34,16 @@ Two things differed, and neither was the design.
    from the early-late spread of the reference's clock path (35.28 ps) less
    the credit. The flow's reading is the stricter one.
 
-========  ===============================  ==========  ===========  =============
-Session   Tiles                            Timer       Reference    Slack (ps)
-========  ===============================  ==========  ===========  =============
-old check netlists, project SDC            flow's      tile         -2.0
-A         netlists, hand-off SDC           flow's      hand-off     +1.78
-A'        Liberty views, hand-off SDC      flow's      hand-off     +1.78
-B         Liberty views, hand-off SDC      OpenSTA     hand-off     +23.84
-B'        netlists, hand-off SDC           OpenSTA     hand-off     +23.84
-C         sign-off (views, own SPEF)       OpenSTA     own at SS    +22.8
-========  ===============================  ==========  ===========  =============
+=========  ===============================  ==========  ===========  =============
+Session    Tiles                            Timer       Reference    Slack (ps)
+=========  ===============================  ==========  ===========  =============
+old check  netlists, project SDC            flow's      tile         -2.0
+A          netlists, hand-off SDC           flow's      hand-off     +1.78
+A'         Liberty views, hand-off SDC      flow's      hand-off     +1.78
+B          Liberty views, hand-off SDC      OpenSTA     hand-off     +23.84
+B'         netlists, hand-off SDC           OpenSTA     hand-off     +23.84
+C          sign-off (views, own SPEF)       OpenSTA     own at SS    +22.8
+=========  ===============================  ==========  ===========  =============
 
 A against A', and B against B', show that flat and hierarchical timing agree
 to 0.01 ps in each timer, so the tiles' netlists load the top's tree as
@@ -57,21 +57,21 @@ Side by side
 
 Sessions A and B, ``dm_data[128]`` at SS, func mode (ps).
 
-=================================================  ===========  ===========
-Term                                               A (flow's)   B (OpenSTA)
-=================================================  ===========  ===========
-clock at the launching register's CLK              249.49       249.32
-clock to QN (SDFHx1)                               91.18        91.19
-inverter, 12 buffers and wire to the port          335.57       335.57
-data arrival at ``dm_data[128]``                   676.24       676.08
-next edge                                          941.00       941.00
-clock at the reference register, which edge        221.63 early 256.91 late
-setup uncertainty                                  -28.00       -28.00
-common-path pessimism given back                   +13.39       0.00
-output delay                                       -470.00      -470.00
-data required                                      678.02       699.91
-slack                                              +1.78        +23.84
-=================================================  ===========  ===========
+===========================================  ============  ===========
+Term                                         A (flow's)    B (OpenSTA)
+===========================================  ============  ===========
+clock at the launching register's CLK        249.49        249.32
+clock to QN (SDFHx1)                         91.18         91.19
+inverter, 12 buffers and wire to the port    335.57        335.57
+data arrival at ``dm_data[128]``             676.24        676.08
+next edge                                    941.00        941.00
+clock at the reference register, which edge  221.63 early  256.91 late
+setup uncertainty                            -28.00        -28.00
+common-path pessimism given back             +13.39        0.00
+output delay                                 -470.00       -470.00
+data required                                678.02        699.91
+slack                                        +1.78         +23.84
+===========================================  ============  ===========
 
 Both reports list the same clock buffers from ``clk`` through
 ``clkbuf_leaf_0__07579_`` to the launching register, and through

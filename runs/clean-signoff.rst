@@ -22,7 +22,7 @@ reason.
 
 The hand-off was assembled in build/handoff (47 files and a manifest with
 size, SHA-256 and commit), and then failed its own comparison of the top's
-Liberty with the top's timing at the dm_ ports (runs/handoff-view-check.txt):
+Liberty with the top's timing at the ``dm_`` ports (runs/handoff-view-check.txt):
 clock-to-output differs by up to 9.1 ps, 2.2% at SS early, against the 2%
 tolerance, where the views' tables hold four or five loads from 2 to 92 fF.
 The top's LEF leaves 1,820 of its 2,030 free M7 tracks open over the whole

@@ -110,19 +110,19 @@ sign-off's pin voltages (each tile and SRAM filled with its one node);
 runs/check-ir-spread-VDD.png and -VSS.png are the own analysis with spread
 tiles. Dark blue is 0 mV, red 14 mV (2%), white over it.
 
-========================================  =================  =================
-Figure                                    ``cpr_top-outline``  this run
-========================================  =================  =================
-drop VDD / VSS, sign-off                  6.38% / 5.63%      2.97% / 2.24%
-drop VDD / VSS, tiles spread (own)        6.30% / 5.44%      1.18% / 1.57%
-worst SRAM, VDD / VSS                     44.7 / 37.9 mV     8.3 / 10.9 mV
-largest strap current                     7.5 mA             4.0 mA
-setup / hold slack, sign-off              +23.6 / +10.3 ps   +16.5 / +10.1 ps
-cells, hold buffers                       39,369, 2,152      38,428, 1,428
-hold buffers at SRAM inputs               876                2
-spine utilization                         51.5%              50.8%
-cells in the channels but port buffers    1                  0
-========================================  =================  =================
+======================================  ===================  ================
+Figure                                  ``cpr_top-outline``  this run
+======================================  ===================  ================
+drop VDD / VSS, sign-off                6.38% / 5.63%        2.97% / 2.24%
+drop VDD / VSS, tiles spread (own)      6.30% / 5.44%        1.18% / 1.57%
+worst SRAM, VDD / VSS                   44.7 / 37.9 mV       8.3 / 10.9 mV
+largest strap current                   7.5 mA               4.0 mA
+setup / hold slack, sign-off            +23.6 / +10.3 ps     +16.5 / +10.1 ps
+cells, hold buffers                     39,369, 2,152        38,428, 1,428
+hold buffers at SRAM inputs             876                  2
+spine utilization                       51.5%                50.8%
+cells in the channels but port buffers  1                    0
+======================================  ===================  ================
 
 The hold buffers before this run were 876 at the SRAM inputs, 978 on scan
 paths, 157 at other registers' D pins and 137 elsewhere. The SRAMs had been

@@ -142,7 +142,7 @@ Final grid
 The run above was made on the top before its power grid was rebuilt. The
 hand-off of the final databases was built by ``make signoff`` in a clean
 checkout (runs/clean-signoff.rst). Its SDC checks and replays passed, and
-its view comparison failed on clock-to-output at the dm_ ports
+its view comparison failed on clock-to-output at the ``dm_`` ports
 (runs/handoff-view-check.txt):
 
 ::
@@ -152,7 +152,7 @@ its view comparison failed on clock-to-output at the dm_ ports
     tt  late  291  494.2  493.9  7.8  dm_data[224] rise  FAIL
     result: FAIL
 
-Setup and hold at the eq_ ports agree exactly at every corner. The
+Setup and hold at the ``eq_`` ports agree exactly at every corner. The
 clock-to-output tables hold four or five loads, and read by straight lines
 at 10 fF they miss the timer's figure by up to 9.1 ps, over the 2%
 tolerance on the shorter early figures. The tolerance was not changed, and

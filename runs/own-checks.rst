@@ -88,8 +88,8 @@ latency, reset    ``dm_valid`` flop with its D pin open      ``dm_valid`` unknow
 floorplan         a DEF that does not exist                  could not run, exit 2
 drop, tiles       the top of run ``cpr_top-outline``         VDD 6.30%, VSS 5.44% against 2%, exit 1
 spread
-power sources     the configuration against a DEF of another  sources differ, exit 1
-                  grid
+power sources     the configuration against a DEF of          sources differ, exit 1
+                  another grid
 ================  =========================================  ===================================================
 
 Not checked

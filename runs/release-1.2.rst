@@ -33,7 +33,7 @@ block power, sustained workload           at most 210.5 mW            216.83 mW,
 spare cells                               about 1% at each level      tile 312, top 408 with ties
 setup slack, SS                           top +15 ps, tile +20 ps     top +26.9, tile +26.3
 hold, FF                                  met                         top +8.9, tile +10.2
-top utilization, final                   50% to 54% (as in 1.1)      49.2%, missed (listed)
+top utilization, final                    50% to 54% (as in 1.1)      49.2%, missed (listed)
 flat timing, drop, DRC, channels, slice   as in 1.1                   as in 1.1 (runs/clean-
 retention, SLVT share, free M7 tracks                                 signoff-1.2.rst)
 ========================================  ==========================  ==========================
