@@ -46,7 +46,10 @@ what limits them, after three attempts each (runs/synthesis-recovery.rst,
 runs/placement-buffers.rst, runs/scan-spares.rst). The top's utilization
 also fell under its window, which release 1.1 met, so release 1.2 is
 recorded but not tagged. Giving the top's placement back its own buffering
-while the tile keeps the change is the next run to make.
+while the tile keeps the change is the next run to make: a scratch build of
+it read 50.6% utilization, 37,667 cells and 32 hold buffers on the top's
+final database, with the flow's own setup slack at +5.1 ps, and has not been
+through sign-off.
 
 Not judged by these runs: the SRAMs' layouts, which are empty, and their
 timing, which rests on typical-only views; the tile's inside by the top's
