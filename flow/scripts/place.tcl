@@ -25,13 +25,9 @@ if {$design eq "cpr_top"} {
 }
 
 # timing-driven placement from the scan stage's places, around the tile's fixed bit slices
-# Without its own buffering the placer only weights nets. Its repair passes time the unsized netlist while the cells
-# are still spreading, where paths read hundreds of picoseconds worse than after repair, and buy buffers for it.
-set placement_args {}
-if {!$placement_buffering} {
-  lappend placement_args -keep_resize_below_overflow 0
-}
-global_placement -timing_driven -virtual_cts -skip_initial_place -density $place_density {*}$placement_args
+# The placer only weights nets here and changes no cells. Its own repair passes time the unsized netlist while the
+# cells are still spreading, where paths read hundreds of picoseconds worse than after repair, and buy buffers for it.
+global_placement -timing_driven -virtual_cts -skip_initial_place -density $place_density -keep_resize_below_overflow 0
 
 # spare clusters, clear of the fixed bit slices, macro halos and channels
 place_spares

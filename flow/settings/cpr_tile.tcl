@@ -32,7 +32,6 @@ set power_pin_layer M6
 set scan_chains 2
 
 # placement
-set placement_buffering 0
 set place_density 0.62
 set slice_registers {metric_sum_q derot_q}
 set setup_margin 0

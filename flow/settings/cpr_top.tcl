@@ -53,9 +53,6 @@ set stack_cut_pitch {0.34 0.08}
 set scan_chains 16
 
 # placement
-# The top keeps the placer's own buffering. Without it the spine held about 1,400 cells fewer, which saved under 0.2 mW
-# and left it under its utilization window on the fixed outline.
-set placement_buffering 1
 set place_density 0.60
 set setup_margin 0
 
