@@ -321,7 +321,9 @@ the last column names the run or record that covers it.
      - medium
      - Spares go in only after the buffer step frees area; utilization is
        reported with spares and ties.
-     - runs/check-floorplan-cpr_*-8_final.txt of ``clean-signoff-1.2``, spares and ties counted
+     - runs/check-floorplan-cpr_*-8_final.txt of ``clean-signoff-1.2``, spares and ties counted;
+       the buffer step freed more than the spares take at the top (49.2%, listed as missed,
+       runs/placement-buffers.rst)
    * - Q4
      - Two rows of 13 clusters between the tile's slices do not fit (a
        cluster is 4.75 um wide, the three slice columns 4.05 um), and

@@ -65,7 +65,9 @@ The top's utilization miss follows from the release's own cuts: about
 1,700 cells fewer than 1.1 (50.6%) on the outline fixed at RTL freeze,
 most of them from placement no longer buying its own buffers. No cells are
 added to fill it. It is listed in signoff/pending, and ``make signoff``
-ended with exit status 2 on it.
+ended with exit status 2 on it. Giving the top's placement its buffering
+back was tried in run ``clean-signoff-1.2b`` and not kept, because it cost
+11.5 ps of setup and 0.65 mW (runs/placement-buffers.rst).
 
 The flat session's worst setup path now lies inside a tile (``u_tile_3/g_lane[1].rotated_x_q[106]`` to ``distance_x_q[63]``, +4.3 ps at SS),
 where the top's clock reaches the tile's pin with the edge of the top's

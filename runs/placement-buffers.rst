@@ -71,3 +71,47 @@ and a placement density of 0.70 (no change in wire length).
 
 Not run on these copies: the final stage, views and sign-off. The change
 runs in the release 1.2 build (runs/scan-spares.rst).
+
+The top's buffering, tried back and not kept
+--------------------------------------------
+
+Built with the change at both levels (run ``clean-signoff-1.2``, commit
+b4c64d8), the top's final database held about 1,700 cells fewer than
+release 1.1's (hold buffers and the placement's own buffers gone, spares
+added), and its spine fell to 49.2% used, under the final window of
+50% to 54% on the outline fixed at RTL freeze::
+
+    FAIL  utilization                  49.2% (4449 of 9037 um2; final window 50% to 54%)
+
+Run ``clean-signoff-1.2b`` (commit 4df50ae, a clean checkout through
+sign-off) gave the top's placement its own buffering back, with the tile
+unchanged. The tile came out byte for byte as in ``clean-signoff-1.2``
+(synthesized netlist, placement and final DEFs compared), and the top's
+placement bought its buffers as in 1.1::
+
+    [INFO GPL-1013] Total timing-driven delta area: 883.71 (+25.04%)
+
+==============================  ========================  ========================
+Top                             ``clean-signoff-1.2``     ``clean-signoff-1.2b``
+==============================  ========================  ========================
+cells, final database           36,319                    37,667
+repair buffers (power groups)   9,848                     11,241
+hold buffers                    33                        32
+utilization of the spine        49.2%                     50.6%
+SLVT share                      12.4%                     21.9%
+setup slack, SS (sign-off)      +26.9 ps                  +15.4 ps
+hold slack, FF (sign-off)       +8.9 ps                   +8.9 ps
+block power (sign-off)          216.83 mW                 217.48 mW
+top's own instances             54.94 mW                  55.59 mW
+==============================  ========================  ========================
+
+The extra buffers cost 0.81 mW, partly offset by inverters and port
+buffers (runs/power-cpr_top-1.2b.txt), and the worst setup path moved to
+the format table's read into ``u_pilot_sequencer.advance[0]`` (+15.4 ps),
+near the SRAM whose clock placement takes as ideal. The block's power came
+out above release 1.1's (217.04 mW). The top meets timing with more margin
+without those buffers, so they would only fill the outline, and the change
+was reverted (commit dd0708b). The top stays under its window with every cell serving the
+function, and the miss is listed in signoff/pending. Every other way up
+would add cells for their own sake or move the outline fixed at RTL
+freeze, so no further attempt was made.

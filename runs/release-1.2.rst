@@ -41,15 +41,22 @@ retention, SLVT share, free M7 tracks                                 signoff-1.
 Every other check of the top passed at the release bars, ``record``
 included, against the figures that the clean run recorded.
 
-The two missed targets stand in signoff/pending with their best figures and
-what limits them, after three attempts each (runs/synthesis-recovery.rst,
-runs/placement-buffers.rst, runs/scan-spares.rst). The top's utilization
-also fell under its window, which release 1.1 met, so release 1.2 is
-recorded but not tagged. Giving the top's placement back its own buffering
-while the tile keeps the change is the next run to make: a scratch build of
-it read 50.6% utilization, 37,667 cells and 32 hold buffers on the top's
-final database, with the flow's own setup slack at +5.1 ps, and has not been
-through sign-off.
+The missed targets stand in signoff/pending with their best figures and
+what limits them: the block's power and the top's synthesized cells after
+three attempts each (runs/synthesis-recovery.rst,
+runs/placement-buffers.rst, runs/scan-spares.rst), and the top's
+utilization, which release 1.1 met. Giving the top's placement its own
+buffering back (run ``clean-signoff-1.2b``, commit 4df50ae, a clean
+checkout through sign-off) read 50.6%, but the top's setup slack at SS fell
+to +15.4 ps and the block's power rose to 217.48 mW, above 1.1's. Those
+cells would only fill the fixed outline, so the change was reverted
+(commit dd0708b), and the flow is again the one that built this release.
+That run also tried the drop items again with signoff 1.6d (2.9669% and
+2.2436%, the same loading at the tiles' single nodes).
+
+Release 1.2 is tagged ``release-1.2`` on the commit that records it. Since
+b4c64d8 only a report script of the flow has changed (the power breakdown's
+grouping), so ``make`` at the tag rebuilds these databases.
 
 Not judged by these runs: the SRAMs' layouts, which are empty, and their
 timing, which rests on typical-only views; the tile's inside by the top's

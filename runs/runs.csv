@@ -17,3 +17,4 @@ cpr_tile-bench,cpr_tile,8_final and GDS (sign-off PASS; own bench),23.7,0.0,9.7,
 clean-signoff-1.1,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; new tile views),20.8,0.0,7.1,0,0,4795.7,38008
 clean-signoff-1.2,cpr_tile,8_final and GDS (sign-off PASS; chains by leaf, spares, hold to the margin),26.3,0.0,10.2,0,0,3524.0,26888
 clean-signoff-1.2,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; chains by leaf, spares, hold to the margin),26.9,0.0,8.9,0,0,4689.9,36319
+clean-signoff-1.2b,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; the placer's own buffering back at the top; not kept),15.4,0.0,8.9,0,0,4801.2,37667
