@@ -304,11 +304,15 @@ runs/cpr_top-route.png: $(TOP)/8_final.odb $(SCRIPTS)/picture.tcl
 	  PICTURE_WIDTH=1200 $(call view_command,$(SCRIPTS)/picture.tcl,$(TOP)/logs/route_picture.log)
 
 # the figure tables of the integration notes, from the reports of the final databases' sign-off run named RUN
+# EARLIER names the tag of an earlier release, whose rows stay beside the new ones
+EARLIER_FIGURES = build/figures/$(EARLIER)
 integration-figures: flow/integration_figures.py
 	@test -n "$(RUN)" || { echo "integration-figures: name the run with RUN=NAME"; exit 1; }
+	$(if $(EARLIER),mkdir -p $(EARLIER_FIGURES) && for name in stream clock power; do \
+	  git show $(EARLIER):doc/figures/$$name.rst > $(EARLIER_FIGURES)/$$name.rst || exit 1; done)
 	python3 flow/integration_figures.py --run $(RUN) --top-report build/signoff/cpr_top/report.json \
 	  --tile-report build/signoff/cpr_tile/report.json --views $(TOP)/views --view-check $(HANDOFF)/view-check.txt \
-	  --spread-check runs/check-ir-spread.txt --out doc/figures
+	  --spread-check runs/check-ir-spread.txt --out doc/figures $(if $(EARLIER),--earlier $(EARLIER_FIGURES))
 
 # the bump feed points of the top's sign-off configuration, from its final M9 straps
 top-sources: $(TOP)/8_final.odb flow/power_sources.py

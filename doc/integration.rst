@@ -15,7 +15,10 @@ Every figure below names the run that produced it, and every table of
 figures is written by ``flow/integration_figures.py`` (``make
 integration-figures``) from the reports of the final databases, so a new
 layout renews them. ``clean-signoff-1.2`` is the build and sign-off of
-release 1.2 from a clean checkout (runs/clean-signoff-1.2.rst). The block
+release 1.2 from a clean checkout (runs/clean-signoff-1.2.rst). Each row
+of release 1.2 is followed by the same row of release 1.1
+(``clean-signoff-1.1``), taken from that release's tag (``make
+integration-figures RUN=clean-signoff-1.2 EARLIER=release-1.1``). The block
 is not signed off: the sign-off's drop analysis reads over 2% at the tiles'
 single nodes (see "Power" and "Open items").
 

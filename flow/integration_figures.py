@@ -29,6 +29,60 @@ def table(columns, rows):
     return [rule, line(columns), rule] + [line(row) for row in rows] + [rule, ""]
 
 
+def earlier_tables(path):
+    """Columns and rows of each table in a file that this script wrote for an earlier run."""
+    lines = Path(path).read_text().splitlines()
+    tables = []
+    index = 0
+    while index < len(lines):
+        if not lines[index].startswith("="):
+            index += 1
+            continue
+        starts = [match.start() for match in re.finditer(r"=+", lines[index])]
+        def cells(line):
+            bounds = starts[1:] + [len(line) + 1]
+            return [line[start:end].strip() for start, end in zip(starts, bounds)]
+        columns = cells(lines[index + 1])
+        rows = []
+        index += 3
+        while not lines[index].startswith("="):
+            rows.append(cells(lines[index]))
+            index += 1
+        tables.append((columns, rows))
+        index += 1
+    return tables
+
+
+def with_earlier(tables, earlier, path):
+    """Each row followed by the earlier run's row of the same name."""
+    if len(earlier) != len(tables):
+        raise SystemExit(f"integration_figures: {path} has {len(earlier)} tables, not {len(tables)}")
+    merged = []
+    for (columns, rows), (old_columns, old_rows) in zip(tables, earlier):
+        if old_columns != columns:
+            raise SystemExit(f"integration_figures: the columns of {path} differ: {old_columns}")
+        named = {}
+        for row in old_rows:
+            named.setdefault(row[0], row)
+        combined = []
+        for row in rows:
+            combined += [row, need(named.get(row[0]), f"row {row[0]!r} in {path}")]
+        merged.append((columns, combined))
+    return merged
+
+
+def write_tables(arguments, name, sources, tables):
+    out = Path(arguments.out)
+    if arguments.earlier:
+        earlier = Path(arguments.earlier) / name
+        tables = with_earlier(tables, earlier_tables(earlier), earlier)
+        sources = sources + [f"{earlier} (tables of an earlier release)"]
+    lines = header(arguments, sources)
+    for columns, rows in tables:
+        lines += table(columns, rows)
+    (out / name).write_text("\n".join(lines))
+
+
 def need(value, what):
     if value is None:
         raise SystemExit(f"integration_figures: {what} is missing")
@@ -132,6 +186,7 @@ def main():
     parser.add_argument("--view-check", required=True)
     parser.add_argument("--spread-check", required=True)
     parser.add_argument("--out", required=True, help="folder for the generated tables")
+    parser.add_argument("--earlier", help="folder of the tables written for an earlier release, whose rows are kept")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -149,10 +204,9 @@ def main():
         largest = max(checked[(corner, figure)][0] for figure in ("setup", "hold", "late", "early"))
         rows.append([corner.upper(), f"{worst['setup']:.1f} ps", f"{worst['hold']:.1f} ps", f"{worst['late']:.1f} ps",
                      f"{worst['early']:.1f} ps", f"{largest:.1f} ps", run])
-    lines = header(arguments, [f"{views}/port_timing_{{ss,tt,ff}}.tsv", arguments.view_check])
-    lines += table(["Corner", "``eq_`` setup", "``eq_`` hold", "``dm_`` latest", "``dm_`` earliest",
-                    "view against timing", "Run"], rows)
-    (out / "stream.rst").write_text("\n".join(lines))
+    write_tables(arguments, "stream.rst", [f"{views}/port_timing_{{ss,tt,ff}}.tsv", arguments.view_check],
+                 [(["Corner", "``eq_`` setup", "``eq_`` hold", "``dm_`` latest", "``dm_`` earliest",
+                    "view against timing", "Run"], rows)])
 
     # clock
     top, top_checks = signoff_figures(arguments.top_report)
@@ -166,15 +220,14 @@ def main():
             + [f"{pins[corner]['max_clock_tree_path']:.1f} ps" for corner in CORNERS] + [run],
             ["minimum period in the view"]
             + [f"{pins[corner]['minimum_period']:.1f} ps" for corner in CORNERS] + [run]]
-    lines = header(arguments, [arguments.top_report, f"{views}/cpr_top_{{ss,tt,ff}}.lib"])
-    lines += table(["Figure", "SS", "TT", "FF", "Run"], rows)
+    tables = [(["Figure", "SS", "TT", "FF", "Run"], rows)]
     rows = [["clock skew at the registers", f"{1000 * need(top.get('clock_skew_ns'), 'clock skew'):.1f} ps", run],
             ["registers on port paths, farthest from the mean arrival",
              f"{1000 * need(top.get('port_skew_ns'), 'port skew'):.1f} ps", run],
             ["slowest clock-pin edge at TT", f"{need(top.get('clock_slew_ps'), 'clock slew'):.1f} ps", run],
             ["``clk`` pin capacitance (SS view)", f"{pins['ss']['capacitance']:.2f} fF", run]]
-    lines += table(["Figure", "Value", "Run"], rows)
-    (out / "clock.rst").write_text("\n".join(lines))
+    tables.append((["Figure", "Value", "Run"], rows))
+    write_tables(arguments, "clock.rst", [arguments.top_report, f"{views}/cpr_top_{{ss,tt,ff}}.lib"], tables)
 
     # power and drop
     tile, _ = signoff_figures(arguments.tile_report)
@@ -196,10 +249,8 @@ def main():
                  f"({tile.get('ir_drop_mv', 0):.2f} mV)", run])
     rows.append(["free M7 tracks open over the whole height", f"{opened} of {total}; {length}% of their length",
                  run])
-    lines = header(arguments, [arguments.top_report, arguments.tile_report, arguments.spread_check,
-                               f"{views}/m7_tracks.txt"])
-    lines += table(["Figure", "Value", "Run"], rows)
-    (out / "power.rst").write_text("\n".join(lines))
+    write_tables(arguments, "power.rst", [arguments.top_report, arguments.tile_report, arguments.spread_check,
+                                          f"{views}/m7_tracks.txt"], [(["Figure", "Value", "Run"], rows)])
     print(f"wrote {out}/stream.rst, clock.rst and power.rst")
     return 0
 

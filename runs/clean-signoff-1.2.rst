@@ -75,7 +75,8 @@ tree rather than the tile's own SDC. It is positive at every corner.
 
 The hand-off (65 files, view comparison passing) now holds each level's spare list. The
 tables of the integration notes were written again from this run
-(``make integration-figures RUN=clean-signoff-1.2``).
+(``make integration-figures RUN=clean-signoff-1.2 EARLIER=release-1.1``, which keeps
+release 1.1's rows beside them).
 
 Not judged by this run: the SRAMs' layouts, which are empty, and their
 timing, which rests on typical-only views (so the timing figures are
