@@ -55,8 +55,9 @@ That run also tried the drop items again with signoff 1.6d (2.9669% and
 2.2436%, the same loading at the tiles' single nodes).
 
 Release 1.2 is tagged ``release-1.2`` on the commit that records it. Since
-b4c64d8 only a report script of the flow has changed (the power breakdown's
-grouping), so ``make`` at the tag rebuilds these databases.
+b4c64d8 only two report scripts have changed (the power breakdown's
+grouping, and the integration tables, which now keep an earlier release's
+rows), so ``make`` at the tag rebuilds these databases.
 
 Not judged by these runs: the SRAMs' layouts, which are empty, and their
 timing, which rests on typical-only views; the tile's inside by the top's
