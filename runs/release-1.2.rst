@@ -57,7 +57,11 @@ That run also tried the drop items again with signoff 1.6d (2.9669% and
 Release 1.2 is tagged ``release-1.2`` on the commit that records it. Since
 b4c64d8 only two report scripts have changed (the power breakdown's
 grouping, and the integration tables, which now keep an earlier release's
-rows), so ``make`` at the tag rebuilds these databases.
+rows), so ``make`` at the tag rebuilds these databases. It did so on a replaced machine: ``make
+signoff`` from a clean checkout of the tag (run ``rebuild-1.2``,
+runs/rebuild-1.2.rst) gave the same figures at both levels, by the sign-off
+command's record check and by every own check, and the drop items read
+2.9673% and 2.2433% again.
 
 Not judged by these runs: the SRAMs' layouts, which are empty, and their
 timing, which rests on typical-only views; the tile's inside by the top's

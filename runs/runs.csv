@@ -18,3 +18,5 @@ clean-signoff-1.1,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' singl
 clean-signoff-1.2,cpr_tile,8_final and GDS (sign-off PASS; chains by leaf, spares, hold to the margin),26.3,0.0,10.2,0,0,3524.0,26888
 clean-signoff-1.2,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; chains by leaf, spares, hold to the margin),26.9,0.0,8.9,0,0,4689.9,36319
 clean-signoff-1.2b,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; the placer's own buffering back at the top; not kept),15.4,0.0,8.9,0,0,4801.2,37667
+rebuild-1.2,cpr_tile,8_final and GDS (sign-off PASS; release 1.2 rebuilt on a replaced machine; figures as recorded),26.3,0.0,10.2,0,0,3524.0,26888
+rebuild-1.2,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; release 1.2 rebuilt on a replaced machine),26.9,0.0,8.9,0,0,4689.9,36319
