@@ -1,15 +1,17 @@
 #!/bin/bash
 # Four-state reset check in Poppy: the design starts unknown, and no control output
-# may be unknown once reset has acted. Run from the project's root.
+# may be unknown once reset has acted. Run from the project's root; XPROP_RTL names
+# another RTL folder (an ECO's patched copy), XPROP_OUT another work folder.
 set -u
-out=build/sim_xprop
+rtl=${XPROP_RTL:-rtl}
+out=${XPROP_OUT:-build/sim_xprop}
 mkdir -p "$out"
 
 list="$out/files.f"
 {
-  echo rtl/cpr_pkg.sv
-  echo rtl/cpr_constants_pkg.sv
-  ls rtl/*.sv | grep -v -e '/cpr_pkg\.sv$' -e '/cpr_constants_pkg\.sv$'
+  echo "$rtl/cpr_pkg.sv"
+  echo "$rtl/cpr_constants_pkg.sv"
+  ls "$rtl"/*.sv | grep -v -e '/cpr_pkg\.sv$' -e '/cpr_constants_pkg\.sv$'
   ls tb/macros/*.sv
   echo tb/cpr_xprop_tb.sv
 } > "$list"
