@@ -4,12 +4,20 @@ include tools/checks.mk
 
 # stage of each level's database: the final one where both levels have it, else the placed one
 FINAL_STAGE := 8_final
-FINAL_DATABASES := $(wildcard $(TILE)/$(FINAL_STAGE).odb $(TOP)/$(FINAL_STAGE).odb)
+FINAL_DATABASES := $(wildcard $(TILE)/$(FINAL_STAGE).odb $(CHECK_TOP)/$(FINAL_STAGE).odb)
 CHECK_STAGE ?= $(if $(filter 2,$(words $(FINAL_DATABASES))),$(FINAL_STAGE),4_place)
 TILE_STAGE ?= $(CHECK_STAGE)
 TOP_STAGE ?= $(CHECK_STAGE)
 
-CHECKS := build/checks
+# The checks read the top's databases in CHECK_TOP and write their reports into REPORTS, so that an ECO's top
+# takes the same checks with its own bench, configuration and report folder.
+CHECK_TOP ?= $(TOP)
+CHECKS ?= build/checks
+REPORTS ?= runs
+CHECK_BENCH ?= tb/cpr_tb.sv
+CHECK_RTL ?= rtl
+CHECK_CONFIG ?= signoff/cpr_top.toml
+CHECK_SIGNOFF ?= build/signoff/cpr_top
 CHECK_LOGS := $(CHECKS)/logs
 NETLISTS := $(CHECKS)/netlist
 TILE_NETLIST := $(NETLISTS)/cpr_tile.$(TILE_STAGE).v
@@ -17,22 +25,22 @@ TOP_NETLIST := $(NETLISTS)/cpr_top.$(TOP_STAGE).v
 
 # The databases are named by their absolute paths, which no flow rule matches, so a check never reruns a layout stage.
 TILE_DB := $(abspath $(TILE))/$(TILE_STAGE).odb
-TOP_DB := $(abspath $(TOP))/$(TOP_STAGE).odb
+TOP_DB := $(abspath $(CHECK_TOP))/$(TOP_STAGE).odb
 
 # the DEF of a stage: $(1) level folder, $(2) stage
-stage_def = $(abspath $(1))/$(if $(filter $(FINAL_STAGE),$(2)),final,$(2)).def
+stage_def = $(1)/$(if $(filter $(FINAL_STAGE),$(2)),final,$(2)).def
 
 .PHONY: own-checks check-scan check-scan-tile check-scan-top check-timing check-unwrap check-latency check-xprop \
   check-floorplan-stage check-floorplan-stage-tile check-floorplan-stage-top slice-check-stage check-sources \
   check-ir-spread
 
 # Each check's report is removed first, so that one that can't run leaves a failing report, not an old one.
-OWN_CHECKS = check-scan-tile:runs/check-scan-cpr_tile.txt check-scan-top:runs/check-scan-cpr_top.txt \
-  check-timing:runs/check-timing.txt check-unwrap:runs/check-unwrap.txt check-latency:runs/check-latency.txt \
-  check-xprop:runs/check-xprop.txt check-floorplan-stage-tile:$(call FLOORPLAN_REPORT,cpr_tile,$(TILE_STAGE)) \
+OWN_CHECKS = check-scan-tile:$(REPORTS)/check-scan-cpr_tile.txt check-scan-top:$(REPORTS)/check-scan-cpr_top.txt \
+  check-timing:$(REPORTS)/check-timing.txt check-unwrap:$(REPORTS)/check-unwrap.txt check-latency:$(REPORTS)/check-latency.txt \
+  check-xprop:$(REPORTS)/check-xprop.txt check-floorplan-stage-tile:$(call FLOORPLAN_REPORT,cpr_tile,$(TILE_STAGE)) \
   check-floorplan-stage-top:$(call FLOORPLAN_REPORT,cpr_top,$(TOP_STAGE)) \
-  slice-check-stage:runs/slice-retention-$(TILE_STAGE).txt check-sources:runs/check-sources.txt \
-  check-ir-spread:runs/check-ir-spread.txt
+  slice-check-stage:$(REPORTS)/slice-retention-$(TILE_STAGE).txt check-sources:$(REPORTS)/check-sources.txt \
+  check-ir-spread:$(REPORTS)/check-ir-spread.txt
 
 # make -n runs every line that names $(MAKE), so a dry run only lists the checks and leaves the reports alone.
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
@@ -56,7 +64,8 @@ $(TILE_NETLIST): $(TILE_DB) $(SCRIPTS)/netlist.tcl
 
 $(TOP_NETLIST): $(TOP_DB) $(SCRIPTS)/netlist.tcl
 	@mkdir -p $(@D) $(CHECK_LOGS)
-	$(top_env) NETLIST_STAGE=$(TOP_STAGE) NETLIST_DROP_PORTS= NETLIST_FILE=$@ \
+	$(call layout_env,cpr_top,$(CHECK_TOP),$(TOP_SDC),$(SRAM_LEFS) $(TILE_LEF),$(SS_LIBS) $(SRAM_LIBS) $(call TILE_LIB,ss)) \
+	  NETLIST_STAGE=$(TOP_STAGE) NETLIST_DROP_PORTS= NETLIST_FILE=$@ \
 	  $(call pnr_command,$(SCRIPTS)/netlist.tcl,$(CHECK_LOGS)/netlist_cpr_top.log)
 
 # cell models from the slow corner's Liberty, and stubs for the clock gates and physical cells
@@ -76,7 +85,7 @@ $(CELL_STUBS): $(CELL_MODELS) $(MACRO_MODELS) flow/cell_stubs.py
 # scan shift through every chain: the tile's two, and the top's 16 through its tiles
 SCAN := $(CHECKS)/scan
 TILE_CHAINS := $(TILE)/reports/scan_chains.txt
-TOP_CHAINS := $(TOP)/reports/scan_chains.txt
+TOP_CHAINS := $(CHECK_TOP)/reports/scan_chains.txt
 
 check-scan: check-scan-tile check-scan-top
 
@@ -87,7 +96,7 @@ check-scan-tile: $(TILE_NETLIST) $(GATE_MODELS) flow/check_scan.py
 	printf '%s\n' $(GATE_MODELS) $(TILE_NETLIST) $(SCAN)/cpr_tile/scan_shift_tb.sv > $(SCAN)/cpr_tile/files.f
 	$(call gate_sim_command,$(SCAN)/cpr_tile/files.f,scan_shift_tb,$(SCAN)/cpr_tile/sim.log) || true
 	python3 flow/check_scan.py judge --top cpr_tile --netlist $(TILE_NETLIST) --chains $(TILE_CHAINS) \
-	  --out $(SCAN)/cpr_tile --log $(SCAN)/cpr_tile/sim.log --report runs/check-scan-cpr_tile.txt
+	  --out $(SCAN)/cpr_tile --log $(SCAN)/cpr_tile/sim.log --report $(REPORTS)/check-scan-cpr_tile.txt
 
 check-scan-top: $(TOP_GATES) flow/check_scan.py
 	rm -rf $(SCAN)/cpr_top && mkdir -p $(SCAN)/cpr_top
@@ -96,15 +105,15 @@ check-scan-top: $(TOP_GATES) flow/check_scan.py
 	printf '%s\n' $(TOP_GATES) $(SCAN)/cpr_top/scan_shift_tb.sv > $(SCAN)/cpr_top/files.f
 	$(call gate_sim_command,$(SCAN)/cpr_top/files.f,scan_shift_tb,$(SCAN)/cpr_top/sim.log) || true
 	python3 flow/check_scan.py judge --top cpr_top --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) \
-	  --tile-chains $(TILE_CHAINS) --out $(SCAN)/cpr_top --log $(SCAN)/cpr_top/sim.log --report runs/check-scan-cpr_top.txt
+	  --tile-chains $(TILE_CHAINS) --out $(SCAN)/cpr_top --log $(SCAN)/cpr_top/sim.log --report $(REPORTS)/check-scan-cpr_top.txt
 
 # flat timing of the top with its tiles as netlists, each mode at the slow, typical and fast corners
 # ASAP7 has one set of RC rules, so the final database's one SPEF serves every corner.
 TIMING := $(CHECKS)/timing
 TIMING_MODES := func shift
 TIMING_CORNERS := ss tt ff
-final_spef = $(if $(filter $(FINAL_STAGE),$(2)),$(abspath $(1))/final.spef)
-TOP_SPEF_ss ?= $(call final_spef,$(TOP),$(TOP_STAGE))
+final_spef = $(if $(filter $(FINAL_STAGE),$(2)),$(1)/final.spef)
+TOP_SPEF_ss ?= $(call final_spef,$(CHECK_TOP),$(TOP_STAGE))
 TOP_SPEF_ff ?= $(TOP_SPEF_ss)
 TOP_SPEF_tt ?= $(TOP_SPEF_ss)
 TILE_SPEF_ss ?= $(call final_spef,$(TILE),$(TILE_STAGE))
@@ -117,7 +126,7 @@ timing_libs_tt := $(TT_LIBS) $(SRAM_LIBS)
 
 # On the final databases each mode takes the top's hand-off SDC, whose port delays count from the one reference
 # register that the hand-off carries; a placed database takes the project SDC with ideal clocks.
-TIMING_SDC = $(if $(filter 1,$(CLOCKS_PROPAGATED)),$(TOP)/views/cpr_top_$(1).sdc,$(TOP_SDC))
+TIMING_SDC = $(if $(filter 1,$(CLOCKS_PROPAGATED)),$(CHECK_TOP)/views/cpr_top_$(1).sdc,$(TOP_SDC))
 TIMING_SDCS := $(foreach mode,$(TIMING_MODES),$(call TIMING_SDC,$(mode)))
 
 # timing_env: $(1) mode, $(2) corner, $(3) summary, $(4) unwrap register or nothing
@@ -133,7 +142,7 @@ check-timing: $(TILE_NETLIST) $(TOP_NETLIST) $(TIMING_SDCS) flow/check_timing.tc
 	  $(call timing_env,$(mode),$(corner),$(TIMING)/$(mode)_$(corner).txt) \
 	  $(call timing_command,flow/check_timing.tcl,$(TIMING)/$(mode)_$(corner).log) || true;))
 	python3 flow/check_timing.py flat --folder $(TIMING) --modes $(TIMING_MODES) --corners $(TIMING_CORNERS) \
-	  --propagated $(CLOCKS_PROPAGATED) --report runs/check-timing.txt
+	  --propagated $(CLOCKS_PROPAGATED) --report $(REPORTS)/check-timing.txt
 
 # the unwrap loop: U back to itself through logic alone, within one cycle at the slow corner
 UNWRAP_REGISTER := u_unwrap.phase
@@ -146,34 +155,34 @@ check-unwrap: $(TILE_NETLIST) $(TOP_NETLIST) $(call TIMING_SDC,func) flow/check_
 	$(call timing_env,func,ss,$(TIMING)/unwrap.txt,$(UNWRAP_REGISTER)) \
 	  $(call timing_command,flow/check_timing.tcl,$(TIMING)/unwrap.log) || true
 	python3 flow/check_timing.py unwrap --summary $(TIMING)/unwrap.txt --register $(UNWRAP_REGISTER) \
-	  --bits $(UNWRAP_BITS) --period $(UNWRAP_PERIOD_PS) --report runs/check-unwrap.txt
+	  --bits $(UNWRAP_BITS) --period $(UNWRAP_PERIOD_PS) --report $(REPORTS)/check-unwrap.txt
 
 # latency: the bench's workload case on the gate netlists, at the functional clock
 LATENCY := $(CHECKS)/latency
 LATENCY_LIMIT := 26
 
-check-latency: $(TOP_GATES) tb/cpr_tb.sv flow/check_bench.py
+check-latency: $(TOP_GATES) $(CHECK_BENCH) flow/check_bench.py
 	rm -rf $(LATENCY) && mkdir -p $(LATENCY)
-	printf '%s\n' $(TOP_GATES) tb/cpr_tb.sv > $(LATENCY)/files.f
+	printf '%s\n' $(TOP_GATES) $(CHECK_BENCH) > $(LATENCY)/files.f
 	$(call gate_sim_command,$(LATENCY)/files.f,cpr_tb,$(LATENCY)/workload.log,+test=workload +period_ns=0.941) || true
 	python3 flow/check_bench.py --log $(LATENCY)/workload.log --max-latency $(LATENCY_LIMIT) \
 	  --title "Latency of the workload case on the gate netlists ($(TILE_NETLIST), $(TOP_NETLIST))" \
-	  --report runs/check-latency.txt
+	  --report $(REPORTS)/check-latency.txt
 
 # four-state reset: the RTL, then the gate netlists, each from unknown registers and memories
 XPROP := $(CHECKS)/xprop
 
 check-xprop: $(TOP_GATES) tb/cpr_xprop_tb.sv flow/check_bench.py
 	rm -rf $(XPROP) && mkdir -p $(XPROP)
-	$(SIM_XPROP) > $(XPROP)/rtl.log 2>&1 || true
+	XPROP_RTL=$(CHECK_RTL) XPROP_OUT=$(XPROP)/rtl_sim $(SIM_XPROP) > $(XPROP)/rtl.log 2>&1 || true
 	printf '%s\n' $(TOP_GATES) tb/cpr_xprop_tb.sv > $(XPROP)/files.f
 	$(call gate_sim_command,$(XPROP)/files.f,cpr_xprop_tb,$(XPROP)/gates.log) || true
 	python3 flow/check_bench.py --log $(XPROP)/rtl.log $(XPROP)/gates.log \
 	  --title "Four-state reset, RTL and gate netlists ($(TILE_NETLIST), $(TOP_NETLIST))" \
-	  --report runs/check-xprop.txt
+	  --report $(REPORTS)/check-xprop.txt
 
 # floorplan, scan and slice targets on the check stage's DEF
-FLOORPLAN_REPORT = runs/check-floorplan-$(1)-$(2).txt
+FLOORPLAN_REPORT = $(REPORTS)/check-floorplan-$(1)-$(2).txt
 floorplan_report = python3 flow/check_floorplan.py $(3) > $(CHECK_LOGS)/floorplan_$(1).txt 2>&1; status=$$?; \
   { echo "Generated by flow/check_floorplan.py from $(2)"; cat $(CHECK_LOGS)/floorplan_$(1).txt; } \
   > $(call FLOORPLAN_REPORT,$(1),$(4)); cat $(call FLOORPLAN_REPORT,$(1),$(4)); exit $$status
@@ -191,26 +200,26 @@ check-floorplan-stage-tile:
 
 check-floorplan-stage-top:
 	@mkdir -p $(CHECK_LOGS)
-	$(call floorplan_report,cpr_top,$(call stage_def,$(TOP),$(TOP_STAGE)),--level cpr_top \
-	  --def $(call stage_def,$(TOP),$(TOP_STAGE)) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF) \
+	$(call floorplan_report,cpr_top,$(call stage_def,$(CHECK_TOP),$(TOP_STAGE)),--level cpr_top \
+	  --def $(call stage_def,$(CHECK_TOP),$(TOP_STAGE)) --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF) \
 	  --settings $(TOP_SETTINGS) --stage $(call window_stage,$(TOP_STAGE)) --tile-def $(call stage_def,$(TILE),$(TILE_STAGE)),$(TOP_STAGE))
 
 slice-check-stage:
 	python3 flow/slice_place.py measure --def $(call stage_def,$(TILE),$(TILE_STAGE)) --sites $(TILE)/slice_sites.csv \
-	  --top-def $(call stage_def,$(TOP),$(TOP_STAGE)) --report runs/slice-retention-$(TILE_STAGE).txt
+	  --top-def $(call stage_def,$(CHECK_TOP),$(TOP_STAGE)) --report $(REPORTS)/slice-retention-$(TILE_STAGE).txt
 
 # the sign-off configuration's bump feed points against the top's final M9 straps
 check-sources:
-	python3 flow/power_sources.py --def $(TOP)/final.def --toml signoff/cpr_top.toml --check > runs/check-sources.txt 2>&1; \
-	  status=$$?; cat runs/check-sources.txt; exit $$status
+	python3 flow/power_sources.py --def $(CHECK_TOP)/final.def --toml $(CHECK_CONFIG) --check > $(REPORTS)/check-sources.txt 2>&1; \
+	  status=$$?; cat $(REPORTS)/check-sources.txt; exit $$status
 
 # the top's drop with each tile's current spread along its pins, at the sign-off run's power
 IR_CHECK := $(CHECKS)/ir
 check-ir-spread: flow/check_ir.py flow/ir_drop.tcl flow/power_sources.py
 	@mkdir -p $(IR_CHECK)/sources
-	python3 flow/power_sources.py --def $(TOP)/final.def --vsrc $(IR_CHECK)/sources > /dev/null
-	python3 flow/check_ir.py --tool $(IR_TOOL) --def $(TOP)/final.def \
+	python3 flow/power_sources.py --def $(CHECK_TOP)/final.def --vsrc $(IR_CHECK)/sources > /dev/null
+	python3 flow/check_ir.py --tool $(IR_TOOL) --def $(CHECK_TOP)/final.def \
 	  --lefs $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF) \
-	  --power build/signoff/cpr_top/power/instances.tsv --tile-report build/signoff/cpr_tile/report.json \
-	  --limits signoff/cpr_top.limits.toml --config signoff/cpr_top.toml --sources $(IR_CHECK)/sources \
-	  --out $(IR_CHECK) --report runs/check-ir-spread.txt
+	  --power $(CHECK_SIGNOFF)/power/instances.tsv --tile-report build/signoff/cpr_tile/report.json \
+	  --limits signoff/cpr_top.limits.toml --config $(CHECK_CONFIG) --sources $(IR_CHECK)/sources \
+	  --out $(IR_CHECK) --report $(REPORTS)/check-ir-spread.txt
