@@ -46,7 +46,7 @@ OWN_CHECKS = check-scan-tile:$(REPORTS)/check-scan-cpr_tile.txt check-scan-top:$
 DRY_RUN := $(findstring n,$(firstword -$(MAKEFLAGS)))
 
 own-checks:
-	@$(if $(DRY_RUN),echo "own-checks at $(TILE_STAGE) and $(TOP_STAGE): $(OWN_CHECKS)",status=0; \
+	@$(if $(DRY_RUN),echo "own-checks at $(TILE_STAGE) and $(TOP_STAGE): $(OWN_CHECKS)",status=0; mkdir -p $(REPORTS); \
 	for pair in $(OWN_CHECKS); do \
 	  check=$${pair%%:*}; report=$${pair#*:}; rm -f $$report; \
 	  $(MAKE) --no-print-directory $$check CHECK_STAGE=$(CHECK_STAGE) TILE_STAGE=$(TILE_STAGE) TOP_STAGE=$(TOP_STAGE) \
