@@ -54,7 +54,8 @@ top_env_corners = $(top_env) FLOW_FAST_LIBS='$(FF_LIBS) $(SRAM_LIBS) $(call TILE
 .PHONY: all place synth tile-synth tile-floorplan tile-pdn tile-scan tile-place tile-gpl tile-abstract top-synth \
   top-floorplan top-pdn top-scan top-place top-gpl check-floorplan check-floorplan-tile check-floorplan-top \
   tile-equiv slice-check pictures clean-tile clean-top tile-cts tile-grt tile-route tile-final tile-views tile-gds \
-  top-cts top-grt top-route top-final top-views top-gds route gds handoff signoff signoff-tile signoff-top route-pictures \
+  top-cts top-grt top-route top-final top-views top-gds route gds handoff base-handoff signoff signoff-tile signoff-top \
+  signoff-slip route-pictures \
   top-sources integration-figures
 
 all: gds
@@ -269,7 +270,10 @@ $(TOP_OPEN_LEF): $(TOP_LEF) $(TOP)/final.gds flow/lef_open_tracks.py
 	  --layer M7 --out $@.new --report $(TOP)/views/m7_tracks.txt
 	mv $@.new $@
 
-handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_OPEN_LEF) $(HANDOFF_SDCS) $(HANDOFF)/view-check.txt \
+# release 1.3 hands off the ECO's top (eco/slip/eco.mk); base-handoff is release 1.2's, the ECO's start
+handoff: eco-handoff
+
+base-handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_OPEN_LEF) $(HANDOFF_SDCS) $(HANDOFF)/view-check.txt \
   flow/handoff_manifest.py
 	rm -rf $(addprefix $(HANDOFF)/,$(HANDOFF_LEVELS) scripts records doc MANIFEST.tsv)
 	@for level in $(HANDOFF_LEVELS); do \
@@ -318,6 +322,9 @@ integration-figures: flow/integration_figures.py
 top-sources: $(TOP)/8_final.odb flow/power_sources.py
 	python3 flow/power_sources.py --def $(TOP)/final.def --toml signoff/cpr_top.toml
 
+# the ECO on the routed top
+include eco/slip/eco.mk
+
 # sign-off: every level from its sources to GDS, the command at each level, tile first, then the project's own checks
 -include flow/checks.mk
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
@@ -327,12 +334,17 @@ signoff-tile: $(TILE)/final.gds $(TILE_LEF)
 	signoff run signoff/cpr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cpr_tile
 signoff-top: $(TOP)/final.gds
 	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cpr_top
+signoff-slip: eco
+	signoff run signoff/cpr_top_slip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cpr_top_slip
 signoff: gds
 	@status=0; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) base-handoff || status=1; \
+	$(MAKE) eco || status=1; \
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-slip || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
 clean-tile:
