@@ -399,3 +399,97 @@ the last column names the run or record that covers it.
      - No change: the window adder masks each block sum with its slot's
        valid bit (specification, "Partial, block and window sums").
      - ``packets`` (the first windows after one-cycle gaps)
+
+Pilot-slip ECO review
+---------------------
+
+The plan of the pilot-slip ECO (specification, "Pilot-slip ECO", and the
+flag's rows in the interface document) was read by a reviewer who had only
+the requirements, the specification and that plan, after the spare cells
+had been chosen by a trial run of the ECO stage and before any recorded
+run. The reviewer worked the cases below by hand. The plan was then changed
+as the Fix column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The interface table put the set one edge late. U and the two slip
+       registers load at the end of cycle s + 14, so the flag loads at the
+       end of s + 15: a read in s + 15 already sees it, and a clear in
+       s + 15 clears it rather than meeting the set. The bench written from
+       the first table failed on the RTL in the same three runs.
+     - high
+     - The interface moves to the design's timing: reads from s + 15 see
+       the slip, a clear in s + 14 meets the set, clears from s + 15 clear.
+       No register is added.
+     - ``slip_read_edge``, ``slip_clear_edge``, ``slip_set_clear`` (each
+       seen to fail on a design that sets one edge late)
+   * - E2
+     - The plan did not say which reset clears ``slip_check`` and the flag.
+       With the port reset a one-cycle reset lets a pre-reset block set the
+       flag for the first read after reset, and with the core reset
+       missing from ``slip_check`` the compare sees U = 0 after reset.
+     - high
+     - Both take the core reset (the registered ``rst_n``): ``slip_check``
+       loads 0 under it, and it clears the flag with priority over a set.
+     - ``slip_reset`` (resets of 1, 2 and 30 cycles with slipping blocks
+       in flight, reads in the first cycle after reset)
+   * - E3
+     - The used spares stayed on the spare list, where the spare check
+       would fail them and the hand-off would offer them again.
+     - medium
+     - The ECO stage checks every unused spare against its tie net and
+       writes the hand-off list without the 23 used cells; the equivalence
+       proof pairs registers by function, not by name.
+     - the ECO stage's spare check; ``make eco-equiv``; sign-off ``equiv``
+   * - E4
+     - Threading each flop at its nearest chain link can run a link from an
+       earlier clock leaf into a later one, a hold risk that the ECO cannot
+       buffer, and two unwrap flops reach across the SRAM column to their
+       chains.
+     - medium
+     - Kept, with the shift mode's hold judged at every corner, and a pair
+       of spare inverters named as the delay for a miss.
+     - sign-off ``slack`` (shift, FF hold); ``check-scan`` on the ECO
+   * - E5
+     - The flag's next-state gate stood in cluster 19, about 90 um from the
+       flag in cluster 10, so the flag's own loop and the clear crossed the
+       SRAM column twice on X1 gates.
+     - low
+     - The flag's logic stays in clusters 10 and 12. Only the no-slip
+       signal crosses, repeated by cluster 18's BUFx2.
+     - sign-off ``electrical`` and ``slack`` on the ECO
+   * - E6
+     - Chains 0, 4, 8 and 10 change parity, while the plan still named
+       chain 0 as inverting.
+     - low
+     - The plan and the integration notes give the new lengths and parity,
+       and the ECO's chain list is handed off.
+     - ``check-scan`` on the ECO
+   * - E7
+     - Bits 3:2 hold only for B = 12 and 20. At B = 16 a stepped U of 62 and
+       an anchored 14 agree in bits 3:2.
+     - low
+     - Already so in the RTL, which takes bits t + 1 and t from
+       ``NUM_PHASES``; the plan now says so.
+     - specification only (B = 20 is the frozen size)
+   * - E8
+     - The plan had no hold step for the new short paths between free and
+       gated clock leaves.
+     - low
+     - Hold is judged at the fast corner for every new endpoint, with a
+       spare inverter pair as the delay for a miss.
+     - sign-off ``slack`` on the ECO
+   * - E9
+     - The register-polarity section said both that the phase list is
+       handed off and that it is not.
+     - low
+     - The stale bullet now says what would have been needed.
+     - specification only

@@ -113,7 +113,7 @@ Address  Register         Bits     Reset   Function
 0        ``PATTERN_LEN``  [11:0]   0       format pattern length in positions, minus 1
 1        ``PILOT_LEN``    [11:0]   0       pilot sequence length in entries, minus 1
 2        ``CONTROL``      [0]      1       ``pilot_enable``: pilots anchor the unwrap
-3        ``STATUS``       [1:0]    0       sticky flags, write 1 to clear
+3        ``STATUS``       [2:0]    0       sticky flags, write 1 to clear
 4        ``PHASE``        [P-1:0]  0       decided phase U, read only
 5        ``INFO``         [15:0]   --      read only: [7:0] ``NUM_PHASES``, [15:8] latency 20
 =======  ===============  =======  ======  ================================================
@@ -121,8 +121,38 @@ Address  Register         Bits     Reset   Function
 ``STATUS`` bit 0, ``collision``, is set by a packet that arrives with
 ``eq_valid`` high. Such a packet is ignored whatever its opcode, so it never
 sets ``bad_opcode``. Bit 1, ``bad_opcode``, is set by a packet with an unused
-opcode. A write of 1 to a bit clears it. A packet that sets a bit and one
-that clears it are ordered as slots.
+opcode. A write of 1 to a bit clears it. A packet that sets bit 0 or 1 and
+one that clears it are ordered as slots.
+
+Bit 2, ``pilot_slip``, is set by a block whose pilot corrected the unwrap by
+a quarter turn or more. That is a valid block whose update of U uses its
+pilot (``pilot_enable`` was 1 as the block entered, the block holds a pilot
+and U is updated in its slot) and whose anchored U differs from the U that
+the same update without the pilot would have given. Release 1.3 has the
+bit. Releases up to 1.2 read 0 there and ignore writes to it.
+
+Unlike the other registers, ``pilot_slip`` follows the pipeline rather than
+slot order. For a block presented in cycle s:
+
+=======================================  ====================================
+Request                                  Outcome
+=======================================  ====================================
+``STATUS`` read in cycle s + 14 or
+earlier                                  bit 2 does not show this block's slip
+``STATUS`` read in cycle s + 15 or
+later                                    bit 2 is 1 (until a clear)
+clear (write with bit 2 at 1) in cycle
+s + 13 or earlier                        the flag is 1 afterwards
+clear in cycle s + 14                    meets the set: the flag stays 1
+clear in cycle s + 15 or later           the flag is 0 (until the next slip)
+=======================================  ====================================
+
+The block sets the flag at the end of cycle s + 15, and a clear presented
+in cycle q acts at the end of cycle q + 1, as it does for bits 1 and 0.
+A write to ``STATUS`` with bit 2 at 0 leaves the flag. Reset clears it, and
+no block presented before a reset sets it afterwards, so a ``STATUS`` read
+in the first cycle after reset returns 0 in bit 2. A write to ``CONTROL``
+does not change what a block already in flight does with its pilot.
 
 A read of ``PHASE`` returns U after the update of the slot just before the
 request, that is, the phase of the last block that moved U before the
