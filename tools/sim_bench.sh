@@ -2,18 +2,21 @@
 # Runs the testbench cases in Poppy (four states), from the project's root.
 # Usage: tools/sim_bench.sh [CASE ...]   (default: every folder in tests/cases)
 # Cases named tile_* run on the tile testbench, the others on the top-level one.
+# SIM_SOURCE names another source folder (an ECO's patched copy, with rtl/ and tb/),
+# SIM_OUT another work folder.
 set -u
-out=build/sim_bench
+source=${SIM_SOURCE:-.}
+out=${SIM_OUT:-build/sim_bench}
 mkdir -p "$out"
 
 # packages first, then the rest of the RTL, the macro models and the bench
 for bench in cpr_tb cpr_tile_tb; do
   {
-    echo rtl/cpr_pkg.sv
-    echo rtl/cpr_constants_pkg.sv
-    ls rtl/*.sv | grep -v -e '/cpr_pkg\.sv$' -e '/cpr_constants_pkg\.sv$'
+    echo "$source/rtl/cpr_pkg.sv"
+    echo "$source/rtl/cpr_constants_pkg.sv"
+    ls "$source"/rtl/*.sv | grep -v -e '/cpr_pkg\.sv$' -e '/cpr_constants_pkg\.sv$'
     ls tb/macros/*.sv
-    echo "tb/$bench.sv"
+    echo "$source/tb/$bench.sv"
   } > "$out/$bench.f"
 done
 
