@@ -309,14 +309,20 @@ runs/cpr_top-route.png: $(TOP)/8_final.odb $(SCRIPTS)/picture.tcl
 
 # the figure tables of the integration notes, from the reports of the final databases' sign-off run named RUN
 # EARLIER names the tag of an earlier release, whose rows stay beside the new ones
+# FIGURES_TOP, FIGURES_VIEWS and FIGURES_VIEW_CHECK name the top's sign-off run, views and view check (the ECO's for
+# release 1.3)
 EARLIER_FIGURES = build/figures/$(EARLIER)
+FIGURES_TOP ?= cpr_top_slip
+FIGURES_VIEWS ?= $(ECO)/views
+FIGURES_VIEW_CHECK ?= $(ECO)/handoff/view-check.txt
+FIGURES_SPREAD ?= runs/slip/check-ir-spread.txt
 integration-figures: flow/integration_figures.py
 	@test -n "$(RUN)" || { echo "integration-figures: name the run with RUN=NAME"; exit 1; }
 	$(if $(EARLIER),mkdir -p $(EARLIER_FIGURES) && for name in stream clock power; do \
 	  git show $(EARLIER):doc/figures/$$name.rst > $(EARLIER_FIGURES)/$$name.rst || exit 1; done)
-	python3 flow/integration_figures.py --run $(RUN) --top-report build/signoff/cpr_top/report.json \
-	  --tile-report build/signoff/cpr_tile/report.json --views $(TOP)/views --view-check $(HANDOFF)/view-check.txt \
-	  --spread-check runs/check-ir-spread.txt --out doc/figures $(if $(EARLIER),--earlier $(EARLIER_FIGURES))
+	python3 flow/integration_figures.py --run $(RUN) --top-report build/signoff/$(FIGURES_TOP)/report.json \
+	  --tile-report build/signoff/cpr_tile/report.json --views $(FIGURES_VIEWS) --view-check $(FIGURES_VIEW_CHECK) \
+	  --spread-check $(FIGURES_SPREAD) --out doc/figures $(if $(EARLIER),--earlier $(EARLIER_FIGURES))
 
 # the bump feed points of the top's sign-off configuration, from its final M9 straps
 top-sources: $(TOP)/8_final.odb flow/power_sources.py

@@ -110,3 +110,34 @@ hold = { scan_en = 0, "u_tile_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement, each tile's scan_in then fed from its top segment"
+
+# deliberate bugs in the flag's new lines, each planted in the patched RTL and caught by the flag's runs
+[[fault]]
+name = "slip_compare_bit_2_only"
+build = "python3 eco/slip/faults/plant.py eco/slip/faults/compare_bit_2_only.patch"
+command = "make eco-slip-runs"
+says = "FAIL"
+
+[[fault]]
+name = "slip_clear_over_set"
+build = "python3 eco/slip/faults/plant.py eco/slip/faults/clear_over_set.patch"
+command = "make eco-slip-runs"
+says = "FAIL"
+
+[[fault]]
+name = "slip_clear_any_write"
+build = "python3 eco/slip/faults/plant.py eco/slip/faults/clear_any_write.patch"
+command = "make eco-slip-runs"
+says = "FAIL"
+
+[[fault]]
+name = "slip_flag_not_reset"
+build = "python3 eco/slip/faults/plant.py eco/slip/faults/flag_not_reset.patch"
+command = "make eco-slip-runs"
+says = "FAIL"
+
+[[fault]]
+name = "slip_check_not_reset"
+build = "python3 eco/slip/faults/plant.py eco/slip/faults/check_not_reset.patch"
+command = "make eco-slip-runs"
+says = "FAIL"

@@ -9,7 +9,7 @@ ECO_PATCHES := $(sort $(wildcard eco/slip/*.patch))
 ECO_COPIED := $(RTL_FILES) $(wildcard model/*.py) tests/gen_cases.py $(wildcard tb/*.sv tb/macros/*.sv)
 ECO_TOP_RTL = $(addprefix $(ECO_SOURCE)/,$(PACKAGES)) $(ECO_SOURCE)/rtl/cpr_top.sv $(ECO_SOURCE)/rtl/cpr_tile.sv
 
-.PHONY: eco eco-source eco-synth eco-cases eco-route eco-equiv eco-views eco-handoff eco-own-checks
+.PHONY: eco eco-source eco-synth eco-cases eco-route eco-equiv eco-views eco-handoff eco-own-checks eco-slip-runs
 
 eco: eco-handoff eco-cases
 eco-source: $(ECO_SOURCE)/.patched
@@ -150,3 +150,9 @@ eco-own-checks: $(ECO)/8_final.odb $(ECO_SDCS) $(ECO)/cases/.generated
 	$(MAKE) own-checks CHECK_TOP=$(ECO) CHECKS=$(ECO)/checks REPORTS=runs/slip \
 	  CHECK_BENCH=$(ECO_SOURCE)/tb/cpr_tb.sv CHECK_RTL=$(ECO_SOURCE)/rtl CHECK_CONFIG=signoff/cpr_top_slip.toml \
 	  CHECK_SIGNOFF=build/signoff/cpr_top_slip
+
+# the flag's directed runs on the patched RTL, in the simulator
+ECO_SLIP_RUNS := slip_jump slip_agree slip_disabled slip_clear slip_read_edge slip_clear_edge slip_set_clear \
+  slip_reset slip_control
+eco-slip-runs: | $(ECO_SOURCE)/.patched $(ECO)/cases/.generated
+	SIM_SOURCE=$(ECO_SOURCE) SIM_OUT=$(ECO)/sim_bench tools/sim_bench.sh $(ECO_SLIP_RUNS)
