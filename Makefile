@@ -328,11 +328,11 @@ integration-figures: flow/integration_figures.py
 top-sources: $(TOP)/8_final.odb flow/power_sources.py
 	python3 flow/power_sources.py --def $(TOP)/final.def --toml signoff/cpr_top.toml
 
-# the ECO on the routed top
-include eco/slip/eco.mk
-
 # sign-off: every level from its sources to GDS, the command at each level, tile first, then the project's own checks
 -include flow/checks.mk
+
+# the ECO on the routed top, after the checks whose file lists it reuses
+include eco/slip/eco.mk
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
