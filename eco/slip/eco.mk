@@ -10,9 +10,9 @@ ECO_COPIED := $(RTL_FILES) $(wildcard model/*.py) tests/gen_cases.py $(wildcard 
 ECO_TOP_RTL = $(addprefix $(ECO_SOURCE)/,$(PACKAGES)) $(ECO_SOURCE)/rtl/cpr_top.sv $(ECO_SOURCE)/rtl/cpr_tile.sv
 
 .PHONY: eco eco-source eco-synth eco-cases eco-route eco-equiv eco-views eco-handoff eco-own-checks eco-slip-runs \
-  eco-slip-gates
+  eco-slip-gates eco-picture
 
-eco: eco-handoff eco-cases
+eco: eco-handoff eco-cases eco-synth
 eco-source: $(ECO_SOURCE)/.patched
 eco-synth: $(ECO)/synth.v
 eco-cases: $(ECO)/cases/.generated
@@ -173,3 +173,9 @@ eco-slip-gates: $(TOP_GATES) $(ECO_SOURCE)/tb/cpr_tb.sv flow/check_bench.py | $(
 	python3 flow/check_bench.py --log $(foreach run,$(ECO_SLIP_RUNS),$(CHECKS)/slip_gates/$(run).log) \
 	  --title "The pilot-slip runs on the gate netlists ($(TILE_NETLIST), $(TOP_NETLIST))" \
 	  --report $(REPORTS)/check-slip-gates.txt
+
+# the ECO's routed top, as the flow draws each level
+eco-picture: runs/cpr_top_slip-route.png
+runs/cpr_top_slip-route.png: $(ECO)/8_final.odb $(SCRIPTS)/picture.tcl
+	PICTURE_LEFS='$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF)' PICTURE_DEF=$(ECO)/final.def PICTURE_PNG=$(abspath $@) \
+	  PICTURE_WIDTH=1200 $(call view_command,$(SCRIPTS)/picture.tcl,$(ECO)/logs/route_picture.log)
