@@ -2,6 +2,10 @@
 
 include tools/checks.mk
 
+# The checks read the top's databases in CHECK_TOP and write their reports into REPORTS, so that an ECO's top
+# takes the same checks with its own bench, configuration and report folder.
+CHECK_TOP ?= $(TOP)
+
 # stage of each level's database: the final one where both levels have it, else the placed one
 FINAL_STAGE := 8_final
 FINAL_DATABASES := $(wildcard $(TILE)/$(FINAL_STAGE).odb $(CHECK_TOP)/$(FINAL_STAGE).odb)
@@ -9,9 +13,6 @@ CHECK_STAGE ?= $(if $(filter 2,$(words $(FINAL_DATABASES))),$(FINAL_STAGE),4_pla
 TILE_STAGE ?= $(CHECK_STAGE)
 TOP_STAGE ?= $(CHECK_STAGE)
 
-# The checks read the top's databases in CHECK_TOP and write their reports into REPORTS, so that an ECO's top
-# takes the same checks with its own bench, configuration and report folder.
-CHECK_TOP ?= $(TOP)
 CHECKS ?= build/checks
 REPORTS ?= runs
 CHECK_BENCH ?= tb/cpr_tb.sv
