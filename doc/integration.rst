@@ -205,12 +205,15 @@ flops, so a chain of odd length returns its data inverted.
 ========================================================  =====================  ========
 Chains                                                    Flops (top + tile)     Output
 ========================================================  =====================  ========
-0, 2, 4, 8, 10, 12                                        1,409 (315 + 1,094)    inverted
-1, 3, 5, 6, 7, 9, 11, 13, 14, 15                          1,410 (316 + 1,094)    true
+2, 12                                                     1,409 (315 + 1,094)    inverted
+0, 1, 3 to 11, 13, 14, 15                                 1,410 (316 + 1,094)    true
 ========================================================  =====================  ========
 
-The lengths were measured by a shift through every chain of the final gate
-netlist (``clean-signoff-1.2``, runs/check-scan-cpr_top.txt). Shift runs at up to 100 MHz with
+The lengths were measured by a shift through every chain of release 1.3's
+final gate netlist (runs/slip/check-scan-cpr_top.txt). Release 1.3 threads
+its four new flops into chains 0, 4, 8 and 10, which held 1,409 flops and
+inverted in release 1.2, so those four no longer invert. The hand-off's
+``scan_chains.txt`` gives the order of every chain. Shift runs at up to 100 MHz with
 ``scan_en`` at 1, which also opens every clock gate. ``scan_in`` and
 ``scan_out`` have 200 ps budgets, and ``scan_en`` has 376 ps. In
 functional use ``scan_en`` must be held at 0: the functional constraints
@@ -276,6 +279,23 @@ the leaf that its function needs (a gated leaf where it must hold with its
 neighbours, an ungated one where it must not), and is threaded into the
 nearest scan chain, which changes that chain's length and parity. The
 cells, their sites and all layers below M1 stay as they are.
+
+Release 1.3: the pilot-slip flag
+--------------------------------
+
+Release 1.3 is release 1.2 with one metal-only change at the top: ``STATUS``
+bit 2, ``pilot_slip``, a sticky flag set when a pilot has corrected the
+unwrap by a quarter turn or more (interface specification, "Registers").
+The tile, every cell's place and size, the fill, the pins and the outline
+are those of release 1.2. The change uses 23 spare cells of six top
+clusters (10, 12, 18, 21, 23 and 25), four of them SDFHx1 flops on the
+free-running clock, and 385 spare cells stay in ``cpr_top_spares.tsv``. A
+later metal fix should take its cells from that list, not from release
+1.2's. The views, the SDC and the SPEF of the top are written again from
+the changed database. No path to or from a port changed, but two clock
+leaves gained a flop each and a few nets were rerouted, so the port
+timing moved by up to 1.95 ps at SS (setup of ``eq_frame_start``), 1.49 ps
+at TT and 1.32 ps at FF against release 1.2's.
 
 Open items
 ----------

@@ -20,3 +20,6 @@ clean-signoff-1.2,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' singl
 clean-signoff-1.2b,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; the placer's own buffering back at the top; not kept),15.4,0.0,8.9,0,0,4801.2,37667
 rebuild-1.2,cpr_tile,8_final and GDS (sign-off PASS; release 1.2 rebuilt on a replaced machine; figures as recorded),26.3,0.0,10.2,0,0,3524.0,26888
 rebuild-1.2,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; release 1.2 rebuilt on a replaced machine),26.9,0.0,8.9,0,0,4689.9,36319
+eco-slip-trial-1,cpr_top,ECO stage only (stepped U bit 3 tapped on the adder's sum and its inverter on the loop; stage report -40.9 ps from +1.9; not kept),-40.9,-40.9,10.2,,0,4689.9,36319
+eco-slip-trial-2,cpr_top,ECO stage and partial sign-off (five tie cells counted as added cells by the frozen check; not kept),28.1,0.0,8.9,,0,4689.9,36319
+eco-slip,cpr_top_slip,ECO stage and sign-off in the working checkout (every check passed but levels and record: no tile run and no recorded row yet),27.4,0.0,8.9,,0,4689.9,36319

@@ -28,3 +28,20 @@ cpr_top,setup_slack_ns,0.026903
 cpr_top,synth_cells,21619
 cpr_top,timed_endpoints,23062
 cpr_top,wire_length_um,387071
+cpr_top_slip,bench_cycles,1554
+cpr_top_slip,bench_latency_cycles,20
+cpr_top_slip,bench_steady_end_ns,1457.61
+cpr_top_slip,bench_steady_start_ns,47.05
+cpr_top_slip,bench_symbols_per_cycle,16
+cpr_top_slip,cell_area_um2,4582
+cpr_top_slip,core_area_um2,71668.7
+cpr_top_slip,die_area_um2,72288.8
+cpr_top_slip,excepted_endpoints,0
+cpr_top_slip,exceptions,2
+cpr_top_slip,hold_slack_ns,0.008929
+cpr_top_slip,period_ns,0.941
+cpr_top_slip,power_mw,216.845
+cpr_top_slip,setup_slack_ns,0.027435
+cpr_top_slip,synth_cells,21879
+cpr_top_slip,timed_endpoints,23078
+cpr_top_slip,wire_length_um,387554
