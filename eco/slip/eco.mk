@@ -35,7 +35,7 @@ $(ECO)/synth.v: $(ECO_SOURCE)/.patched $(TOP_SDC) $(SYNTH_SCRIPT) flow/kit.mk to
 # the testbench cases of the patched model and generator
 $(ECO)/cases/.generated: $(ECO_SOURCE)/.patched
 	rm -rf $(ECO)/cases
-	mkdir -p $(ECO)/cases
+	mkdir -p $(ECO)/cases $(ECO)/logs
 	$(ECO_PYTHON) $(ECO_SOURCE)/tests/gen_cases.py --output $(abspath $(ECO)/cases) > $(ECO)/logs/cases.log 2>&1 \
 	  || { tail $(ECO)/logs/cases.log; exit 1; }
 	touch $@
