@@ -283,16 +283,22 @@ def main():
         tile_follow = trace_chain(tile)
         tile_lengths = [len(tile_follow(tile["pins"][f"scan_in[{chain}]"]["net"])[0]) for chain in range(2)]
         tile_length = min(tile_lengths)
-    # Spare flops stay off the chains until a fix puts one to use.
+    # Spare flops stay off the chains until a fix puts one to use: a spare flop whose D is on a net other than its
+    # cluster's tie net is in use, and must be stitched like any other flop.
     spares = [name for name in cells if unescape(name).startswith("spare_")]
+    tied = {member[0] for net, members in design["nets"].items() if re.match(r"spare_\d+_low$", unescape(net))
+            for member in members if member[1] == "D"}
+    used = [name for name in spares if cells[name]["master"].startswith("SDFH") and name not in tied]
+    spares = [name for name in spares if name not in used]
     flops = sum(1 for name, component in cells.items()
-                if component["master"].startswith("SDFH") and not unescape(name).startswith("spare_"))
+                if component["master"].startswith("SDFH") and not unescape(name).startswith("spare_")) + len(used)
     stitched = sum(lengths)
     balanced = max(lengths) - min(lengths) <= 1
     checker.check("scan chains", not broken and balanced and stitched == flops,
                   f"{chains} chains of {min(lengths)} to {max(lengths)} flops" +
                   (f" plus {tile_length} in the tile" if tile_length else "") +
                   f", {stitched} of {flops} flops stitched" + (f"; broken: {broken}" if broken else "")
+                  + (f"; {len(used)} spare flops in use" if used else "")
                   + (f"; {len(spares)} spare cells left out" if spares else ""))
 
     # thresholds: SLVT at most 35% of the cells
