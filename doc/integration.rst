@@ -14,13 +14,15 @@ specification.
 Every figure below names the run that produced it, and every table of
 figures is written by ``flow/integration_figures.py`` (``make
 integration-figures``) from the reports of the final databases, so a new
-layout renews them. ``clean-signoff-1.2`` is the build and sign-off of
-release 1.2 from a clean checkout (runs/clean-signoff-1.2.rst). Each row
-of release 1.2 is followed by the same row of release 1.1
-(``clean-signoff-1.1``), taken from that release's tag (``make
-integration-figures RUN=clean-signoff-1.2 EARLIER=release-1.1``). The block
-is not signed off: the sign-off's drop analysis reads over 2% at the tiles'
-single nodes (see "Power" and "Open items").
+layout renews them. ``clean-signoff-1.3`` is the build and sign-off of
+release 1.3 from a clean checkout (runs/clean-signoff-1.3.rst), whose top
+is release 1.2's with the metal-only pilot-slip change (see "Release 1.3:
+the pilot-slip flag"). Each row of release 1.3 is followed by the same row
+of release 1.2 (``clean-signoff-1.2``), taken from that release's tag
+(``make integration-figures RUN=clean-signoff-1.3 EARLIER=release-1.2``).
+Prose figures of release 1.2 that the ECO does not change are given with
+that run. The block is not signed off: the sign-off's drop analysis reads
+over 2% at the tiles' single nodes (see "Power" and "Open items").
 
 Outline and orientation
 -----------------------

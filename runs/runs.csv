@@ -23,3 +23,6 @@ rebuild-1.2,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single node
 eco-slip-trial-1,cpr_top,ECO stage only (stepped U bit 3 tapped on the adder's sum and its inverter on the loop; stage report -40.9 ps from +1.9; not kept),-40.9,-40.9,10.2,,0,4689.9,36319
 eco-slip-trial-2,cpr_top,ECO stage and partial sign-off (five tie cells counted as added cells by the frozen check; not kept),28.1,0.0,8.9,,0,4689.9,36319
 eco-slip,cpr_top_slip,ECO stage and sign-off in the working checkout (every check passed but levels and record: no tile run and no recorded row yet),27.4,0.0,8.9,,0,4689.9,36319
+clean-signoff-1.3,cpr_tile,8_final and GDS (sign-off PASS; release 1.2's tile rebuilt byte for byte),26.3,0.0,10.2,0,0,3524.0,26888
+clean-signoff-1.3,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; release 1.2's top rebuilt as the ECO's start),26.9,0.0,8.9,0,0,4689.9,36319
+clean-signoff-1.3,cpr_top_slip,ECO on release 1.2's routed top and GDS (sign-off OPEN: ir at the tiles' single nodes; 23 spares used; 0 cells added; release 1.3),27.4,0.0,8.9,0,0,4689.9,36319
