@@ -69,7 +69,9 @@ passed at SS, TT and FF (0.0 ps).
 Continuous integration (``.ci/run``) passed from a fresh clone of commit
 af33633 with an empty HOME in 1,221 s (CI PASS), with the ECO's bench,
 coverage and early sign-off among its parts, while the clean clone's own
-checks and the release runs above shared the machine.
+checks and the release runs above shared the machine, and again from a
+fresh clone of ddf3537, the tag's commit with the README line naming it,
+in 943 s.
 
 Release 1.3 is tagged ``release-1.3`` on the commit that records it. Since
 bf90d65 only make rules (e71ae4a, f668928, af33633), the floorplan check's
