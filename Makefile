@@ -333,6 +333,9 @@ top-sources: $(TOP)/8_final.odb flow/power_sources.py
 
 # the ECO on the routed top, after the checks whose file lists it reuses
 include eco/slip/eco.mk
+
+# release 2.0's derivative top, after the ECO whose patched sources it builds
+include flow/narrow.mk
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=

@@ -15,6 +15,11 @@ ORIENT_NAMES = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
 def read_settings(path):
     settings = {}
     for line in Path(path).read_text().splitlines():
+        # a derivative's settings source the base level's file beside them, then override some
+        base = re.match(r"^source\s+.*?([\w.]+\.tcl)\]?\s*$", line)
+        if base:
+            settings.update(read_settings(Path(path).parent / base.group(1)))
+            continue
         match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
         if not match:
             continue

@@ -26,3 +26,9 @@ eco-slip,cpr_top_slip,ECO stage and sign-off in the working checkout (every chec
 clean-signoff-1.3,cpr_tile,8_final and GDS (sign-off PASS; release 1.2's tile rebuilt byte for byte),26.3,0.0,10.2,0,0,3524.0,26888
 clean-signoff-1.3,cpr_top,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; release 1.2's top rebuilt as the ECO's start),26.9,0.0,8.9,0,0,4689.9,36319
 clean-signoff-1.3,cpr_top_slip,ECO on release 1.2's routed top and GDS (sign-off OPEN: ir at the tiles' single nodes; 23 spares used; 0 cells added; release 1.3),27.4,0.0,8.9,0,0,4689.9,36319
+narrow-1,cpr_top_narrow,8_final (growth 0.235 from release 1.3; crosstalk buffers on; spine 53.0%),5.1,0.0,10.5,0,0,4801.8,37457
+narrow-2,cpr_top_narrow,8_final (growth 0.261 from narrow-1; crosstalk buffers on; global-route repair broke on dm_data),-259.3,-5127.2,10.3,0,0,4870.3,38388
+narrow-2a,cpr_top_narrow,6_grt (release 1.2's growth 0.305 with the patched netlist; crosstalk buffers on; broke as narrow-2),-284.0,-8783.4,3.7,0,,4891.9,38732
+narrow-3,cpr_top_narrow,8_final (growth 0.235; crosstalk buffers off; spine 45.8%),19.7,0.0,10.1,0,0,4030.3,28969
+narrow-3b,cpr_top_narrow,8_final (growth 0.261; crosstalk buffers off; spine 45.1%),22.2,0.0,10.3,0,0,4054.6,29221
+narrow-4,cpr_top_narrow,8_final (growth 0.087 from narrow-3; crosstalk buffers off; spine 51.8%),17.6,0.0,10.5,0,0,4031.3,28841

@@ -6,7 +6,12 @@ set platform $::env(PLATFORM_DIR)
 set flow_dir [file normalize [file join [file dirname [info script]] ..]]
 file mkdir $out/reports
 
-source [file join $flow_dir settings $design.tcl]
+# the level's settings, or those of a derivative that FLOW_SETTINGS names
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source [file join $flow_dir settings $design.tcl]
+}
 set_thread_count $::env(FLOW_THREADS)
 
 # tool hooks

@@ -1,0 +1,14 @@
+# cpr_top_narrow layout settings: release 1.2's top settings, with the spine sized for release 1.3's function
+
+source [file join [file dirname [info script]] cpr_top.tcl]
+
+# repair: no buffers against crosstalk on wires over the tiles
+# No limit asks for them and sign-off measures no crosstalk. In run narrow-1 they were 8,500 of the top's cells, and in
+# narrow-2 their chains along the channels broke the global-route repair (runs/cpr_top_narrow-outline.rst).
+set crosstalk_buffers 0
+
+# floorplan: growth from the scan netlist to the final spine area
+# Run narrow-3 measured 3,943 um2 of standard cells in the spine for release 1.3's function (logic, clock tree,
+# repeaters, hold buffers, spares and taps). The spine is sized so that this area fills 52% of its rows, as the plan
+# derives.
+set growth 0.087
