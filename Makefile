@@ -270,8 +270,9 @@ $(TOP_OPEN_LEF): $(TOP_LEF) $(TOP)/final.gds flow/lef_open_tracks.py
 	  --layer M7 --out $@.new --report $(TOP)/views/m7_tracks.txt
 	mv $@.new $@
 
-# release 1.3 hands off the ECO's top (eco/slip/eco.mk); base-handoff is release 1.2's, the ECO's start
-handoff: eco-handoff
+# release 2.0 hands off the derivative top (flow/narrow.mk); eco-handoff is release 1.3's (eco/slip/eco.mk) and
+# base-handoff release 1.2's, the ECO's start
+handoff: narrow-handoff
 
 base-handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_OPEN_LEF) $(HANDOFF_SDCS) $(HANDOFF)/view-check.txt \
   flow/handoff_manifest.py
@@ -309,13 +310,13 @@ runs/cpr_top-route.png: $(TOP)/8_final.odb $(SCRIPTS)/picture.tcl
 
 # the figure tables of the integration notes, from the reports of the final databases' sign-off run named RUN
 # EARLIER names the tag of an earlier release, whose rows stay beside the new ones
-# FIGURES_TOP, FIGURES_VIEWS and FIGURES_VIEW_CHECK name the top's sign-off run, views and view check (the ECO's for
-# release 1.3)
+# FIGURES_TOP, FIGURES_VIEWS and FIGURES_VIEW_CHECK name the top's sign-off run, views and view check (the derivative
+# top's for release 2.0)
 EARLIER_FIGURES = build/figures/$(EARLIER)
-FIGURES_TOP ?= cpr_top_slip
-FIGURES_VIEWS ?= $(ECO)/views
-FIGURES_VIEW_CHECK ?= $(ECO)/handoff/view-check.txt
-FIGURES_SPREAD ?= runs/slip/check-ir-spread.txt
+FIGURES_TOP ?= cpr_top_narrow
+FIGURES_VIEWS ?= $(NARROW)/views
+FIGURES_VIEW_CHECK ?= $(NARROW)/handoff/view-check.txt
+FIGURES_SPREAD ?= runs/narrow/check-ir-spread.txt
 integration-figures: flow/integration_figures.py
 	@test -n "$(RUN)" || { echo "integration-figures: name the run with RUN=NAME"; exit 1; }
 	$(if $(EARLIER),mkdir -p $(EARLIER_FIGURES) && for name in stream clock power; do \
@@ -352,8 +353,11 @@ signoff: gds
 	$(MAKE) signoff-tile || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) signoff-slip || status=1; \
+	$(MAKE) narrow || status=1; \
+	$(MAKE) signoff-narrow || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
+	$(MAKE) narrow-own-checks || status=1; \
 	exit $$status
 
 clean-tile:

@@ -493,3 +493,79 @@ as the Fix column says.
      - low
      - The stale bullet now says what would have been needed.
      - specification only
+
+Derivative top review
+---------------------
+
+The plan of the derivative top (specification, "Derivative top") was read
+by a reviewer who had only the requirements and the specification with
+that plan, after runs narrow-1 to narrow-4 had sized the spine and before
+the recorded sign-off. The reviewer worked the cases below by hand from
+the specification's figures. The plan was then changed as the Fix column
+says, and the spine was sized again (run narrow-5). The other cases that
+the reviewer worked held: the SRAM column and its halos leave 13 to 22 um
+of logic on each side, the south pins keep 34 M5 tracks between them, M7
+keeps every third track, the ``dm_`` outputs and the partial sums get
+shorter wires, the flag's compare reads registers and feeds only the flag
+so it adds no depth to the unwrap loop, and 5,054 flops make segments of
+315 and 316.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With the crosstalk buffers off, the top's M7 wires over the tiles
+       couple to the tiles' M6 wires, which neither level's extraction
+       sees, and each channel runs its 64 to 72 stream wires side by side
+       for 161 um. A push-out there is invisible to sign-off and to the
+       flat timing. The plan named only the wires over the tiles.
+     - high
+     - Not fixed in the layout: no limit asks for crosstalk and sign-off
+       cannot measure it. The plan names all three groups of exposed
+       wires, the integration notes hand them to the chip team's crosstalk
+       analysis, and the release lists the block as without one.
+     - none here (listed in the integration notes' open items and in the
+       release record)
+   * - D2
+     - The spine was sized from one run on another width, the growth did
+       not follow the plan's own formula ((3,943 - 94) / 3,547 - 1 = 0.085,
+       not 0.087), narrow-3's width was not named, and the plan still
+       quoted the window of 50% to 54%.
+     - medium
+     - Growth 0.085 from narrow-3's named width (64.692 um). A setting is
+       kept only when the run at its width lands in 51% to 53%, which the
+       floorplan check now holds for the derivative
+       (``utilization_window``).
+     - run narrow-5 (51.6%); ``check-floorplan`` on the final database,
+       seen to fail on narrow-3b's (45.1%)
+   * - D3
+     - 15 bump columns give VDD 32 bumps and VSS 28, so each VSS bump
+       carries 11.1 mA on average, VSS alone has a column over the SRAMs,
+       and which rail gets the odd column depends on the chip's grid.
+     - medium
+     - The plan and the integration notes give the new pattern, and the
+       project's drop analysis with the tiles spread runs for the pattern
+       as drawn and with the rails swapped.
+     - sign-off ``ir``; ``check-ir-spread`` both ways (runs/narrow/)
+   * - D4
+     - 34 spare clusters sized for release 1.1's top make 1.4% of the
+       derivative's 29,000 cells, over the target of about 1%.
+     - low
+     - 28 clusters (a grid of 2 by 14), 336 cells with ties, 1.2% of the
+       top's cells, as release 1.2 had.
+     - ``check-floorplan`` (spare count); the hand-off's spare list
+   * - D5
+     - The plan did not say whether the chain balance or the clock leaves
+       win where a leaf's flops fall into two segments.
+     - low
+     - The balance wins, and each segment groups its flops by leaf in order
+       of arrival, as in release 1.2 (118 of 149 leaves there feed more
+       than one chain). Shift hold across the group boundaries is timed.
+     - sign-off ``slack`` (shift, FF hold); ``check-scan`` on the
+       derivative

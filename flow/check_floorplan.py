@@ -137,7 +137,8 @@ def main():
     rows = design["rows"]
     row_height = min(b["y"] - a["y"] for a, b in zip(rows, rows[1:]) if b["y"] > a["y"])
     target = float(settings["utilization"])
-    low, high = (target - 0.10, target) if arguments.stage == "place" else (target - 0.02, target + 0.02)
+    window = float(settings.get("utilization_window", 0.02))
+    low, high = (target - 0.10, target) if arguments.stage == "place" else (target - window, target + window)
 
     def cell_area(selected):
         return sum(sizes[component["master"]][0] * sizes[component["master"]][1] for component in selected)

@@ -76,11 +76,37 @@ routing violations               0           0           0           0
 Outline
 -------
 
-The derivative's growth comes from narrow-3's measured 3,943 um2, less the
-94 um2 that the floorplan check's rows hold beyond the formula's (the
-plan's derivative section): 0.087. Run narrow-4 is the committed setting.
-The spine is 59.238 um, the die 381.942 x 185.490 um (70,847 um2, 2.06:1),
-and the final spine is 51.8% used, inside 51% to 53%. Its placement, tree,
-global route (no overflow, tightest place 120% at a delay-line file's west
-pins) and route (0 violations) met the flow's timing at every stage. Its
-sign-off is recorded with the release.
+Run narrow-4 took its growth (0.087) from narrow-3's measured 3,943 um2
+less the 94 um2 that the floorplan check's rows hold beyond the formula's
+(the plan's derivative section), rounded the wrong way: the formula gives
+0.085. It reached 51.8% on a 59.238 um spine. The design review of the
+plan (rows D2 and D4) then asked for the growth that the formula gives and
+for fewer spare clusters, since 34 clusters made 1.4% of the derivative's
+cells. Run narrow-5 is the committed setting, growth 0.085 and 28
+clusters: a spine of 59.130 um, a die of 381.834 x 185.490 um (70,827
+um2, 2.06:1), and a final spine 51.6% used, inside 51% to 53%.
+
+===============================  ==========  ==========
+Run                              narrow-4    narrow-5
+===============================  ==========  ==========
+growth                           0.087       0.085
+spare clusters                   34          28
+spine (um)                       59.238      59.130
+cells                            28,841      28,679
+spine cells (um2)                3,941       3,916
+spine utilization                51.8%       51.6%
+hold buffers                     34          39
+SLVT share                       18.6%       19.4%
+flow WNS after routing (ps)      +17.6       +19.9
+===============================  ==========  ==========
+
+Placement, tree, global route (no overflow; tightest place 120% at the
+west pins of ``u_delay_ram_0``) and route (0 violations) met the flow's
+timing at every stage. The floorplan check, now held to 51% to 53% for the
+derivative, passes on narrow-5's database and fails on narrow-3b's:
+
+::
+
+    FAIL  utilization   45.1% (3964 of 8788 um2; final window 51% to 53%)
+
+Sign-off of the derivative is recorded with the release.

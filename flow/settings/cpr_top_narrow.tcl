@@ -8,7 +8,13 @@ source [file join [file dirname [info script]] cpr_top.tcl]
 set crosstalk_buffers 0
 
 # floorplan: growth from the scan netlist to the final spine area
-# Run narrow-3 measured 3,943 um2 of standard cells in the spine for release 1.3's function (logic, clock tree,
-# repeaters, hold buffers, spares and taps). The spine is sized so that this area fills 52% of its rows, as the plan
-# derives.
-set growth 0.087
+# Run narrow-3 (spine 64.692 um) measured 3,943 um2 of standard cells in the spine for release 1.3's function (logic,
+# clock tree, repeaters, hold buffers, spares and taps). The spine is sized so that this area fills 52% of its rows:
+# (3,943 - 94) / 3,547 - 1, as the plan derives.
+set growth 0.085
+
+# spares: 28 clusters, about 1.2% of the top's cells with their ties, as release 1.2's 34 were of its cells
+set spare_grid {2 14}
+
+# floorplan check: the final spine within one point of the target
+set utilization_window 0.01
