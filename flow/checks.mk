@@ -215,13 +215,13 @@ check-sources:
 	  status=$$?; cat $(REPORTS)/check-sources.txt; exit $$status
 
 # the top's drop with each tile's current spread along its pins, at the sign-off run's power
-# IR_SOURCE_NETS gives the rail of the first bump column, so "VSS VDD" swaps the rails of an odd pattern.
+# IR_FIRST_COLUMN names the rail of the first bump column, so VSS swaps the rails of an odd pattern.
 IR_CHECK := $(CHECKS)/ir
-IR_SOURCE_NETS ?= VDD VSS
+IR_FIRST_COLUMN ?= VDD
 IR_REPORT ?= check-ir-spread.txt
 check-ir-spread: flow/check_ir.py flow/ir_drop.tcl flow/power_sources.py
 	@mkdir -p $(IR_CHECK)/sources
-	python3 flow/power_sources.py --def $(CHECK_TOP)/final.def --nets $(IR_SOURCE_NETS) --vsrc $(IR_CHECK)/sources > /dev/null
+	python3 flow/power_sources.py --def $(CHECK_TOP)/final.def --first-column $(IR_FIRST_COLUMN) --vsrc $(IR_CHECK)/sources > /dev/null
 	python3 flow/check_ir.py --tool $(IR_TOOL) --def $(CHECK_TOP)/final.def \
 	  --lefs $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF) \
 	  --power $(CHECK_SIGNOFF)/power/instances.tsv --tile-report build/signoff/cpr_tile/report.json \

@@ -31,7 +31,8 @@ def main():
     parser.add_argument("--pitch", type=float, default=50.0, help="bump pitch of one rail, um")
     parser.add_argument("--pad", type=float, default=16.0, help="bump pad width, um")
     parser.add_argument("--step", type=float, default=2.0, help="spacing of the feed points along a strap under a pad, um")
-    parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
+    parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"], help="the supply and the ground net")
+    parser.add_argument("--first-column", help="net of the first bump column, the supply if not given")
     parser.add_argument("--volts", type=float, default=0.7)
     parser.add_argument("--toml", help="sign-off configuration whose [power] sources are replaced")
     parser.add_argument("--check", action="store_true", help="with --toml, fail if its sources differ from the DEF's")
@@ -50,11 +51,15 @@ def main():
     x_first = (x_min + x_max) / 2 - (columns - 1) * half / 2
     y_first = (y_min + y_max) / 2 - (rows - 1) * args.pitch / 2
 
+    first = args.first_column or args.nets[0]
+    if first not in args.nets:
+        raise SystemExit(f"--first-column {first} is neither of {args.nets}")
+    second = [net for net in args.nets if net != first][0]
     lines = [f"# written by flow/power_sources.py: {columns} bump columns {half:g} um apart, alternating "
-             f"{args.nets[0]} and {args.nets[1]}, {rows} rows {args.pitch:g} um apart, {args.pad:g} um pads"]
-    for rail, net in enumerate(args.nets):
+             f"{first} and {second}, {rows} rows {args.pitch:g} um apart, {args.pad:g} um pads"]
+    for net in args.nets:
         points = []
-        for column in range(rail, columns, 2):
+        for column in range(0 if net == first else 1, columns, 2):
             x = x_first + column * half
             under = [s for s in straps[net] if abs(s - x) <= args.pad / 2]
             if not under:
@@ -68,7 +73,7 @@ def main():
         body = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{body}]")
         if args.vsrc:
-            volts = args.volts if rail == 0 else 0.0
+            volts = args.volts if net == args.nets[0] else 0.0
             with open(f"{args.vsrc}/{net}.vsrc", "w") as vsrc:
                 vsrc.writelines(f"{x:.3f}, {y:.3f}, {width:.3f}, {volts:g}\n" for x, y in points)
 
