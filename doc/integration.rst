@@ -14,20 +14,20 @@ specification.
 Every figure below names the run that produced it, and every table of
 figures is written by ``flow/integration_figures.py`` (``make
 integration-figures``) from the reports of the final databases, so a new
-layout renews them. ``clean-signoff-1.3`` is the build and sign-off of
-release 1.3 from a clean checkout (runs/clean-signoff-1.3.rst), whose top
-is release 1.2's with the metal-only pilot-slip change (see "Release 1.3:
-the pilot-slip flag"). Each row of release 1.3 is followed by the same row
-of release 1.2 (``clean-signoff-1.2``), taken from that release's tag
-(``make integration-figures RUN=clean-signoff-1.3 EARLIER=release-1.2``).
-Prose figures of release 1.2 that the ECO does not change are given with
-that run. The block is not signed off: the sign-off's drop analysis reads
+layout renews them. Release 2.0 is a new macro: release 1.3's function,
+laid out afresh on a narrower outline around release 1.2's tile (see
+"Release 2.0: the derivative top"). ``clean-signoff-2.0`` is its build and sign-off
+(runs/release-2.0.rst). Each row of release 2.0 is followed by the same
+row of release 1.3 (``clean-signoff-1.3``), taken from that release's tag
+(``make integration-figures RUN=clean-signoff-2.0 EARLIER=release-1.3``). Prose
+figures of the tile, which is release 1.2's byte for byte, are given with
+the run that measured them. The block is not signed off: the sign-off's drop analysis reads
 over 2% at the tiles' single nodes (see "Power" and "Open items").
 
 Outline and orientation
 -----------------------
 
-The block is 389.718 x 185.490 um (``CLASS BLOCK``, origin at its
+The block is 381.834 x 185.490 um (``CLASS BLOCK``, origin at its
 south-west corner), and its LEF and GDS describe it placed as drawn (N).
 The M8 and M9 supply straps run east-west and north-south, so only the
 orientations N, FN, S and FS keep them on the chip's preferred directions.
@@ -52,11 +52,11 @@ west      ``eq_data``, ``eq_valid``,                 M4, M6  row r (from the nor
 east      ``dm_data``, ``dm_format``, ``dm_valid``,  M4, M6  the same bands; each lane is followed by its two
           ``dm_frame_start``, ``dm_config``                  ``dm_format`` bits; the north band starts with
                                                              ``dm_valid``, ``dm_frame_start``, ``dm_config``
-south     ``scan_in``, ``scan_out``, ``rst_n``,      M5      x = 163.356 to 226.380 um, about 1.85 um apart:
+south     ``scan_in``, ``scan_out``, ``rst_n``,      M5      x = 163.260 to 218.604 um, about 1.63 um apart:
           ``clk``, ``scan_en``                               the chains of the west tiles (0, 1, 4, 5, 8, 9, 12,
                                                              13, each ``scan_in`` then ``scan_out``), then
-                                                             ``rst_n`` (193.020), ``clk`` (194.844),
-                                                             ``scan_en`` (196.716), then the east tiles' chains
+                                                             ``rst_n`` (189.276), ``clk`` (190.908),
+                                                             ``scan_en`` (192.540), then the east tiles' chains
 ========  =========================================  ======  ====================================================
 
 Pins alternate between M4 and M6 along the west and east edges, so the
@@ -108,9 +108,9 @@ Routing over the block
 ----------------------
 
 The block routes its signals on M1 to M7 and keeps M8 and M9 for power. On
-M7 (vertical, 0.064 um pitch) it uses two tracks of every three, 4,060 of
-6,090, so the third track is free for the chip's north-south routes. The
-free tracks stand at x = 0.144 + 0.192 k um (k = 0 to 2,029). The hand-off
+M7 (vertical, 0.064 um pitch) it uses two tracks of every three, 3,978 of
+5,966, so the third track is free for the chip's north-south routes. The
+free tracks stand at x = 0.144 + 0.192 k um (k = 0 to 1,988). The hand-off
 LEF opens them: its M7 obstruction covers the used tracks and every M7
 shape of the block, and leaves each free track a corridor 0.096 um wide,
 enough for a minimum-width wire at minimum spacing. Where the power grid's
@@ -121,7 +121,7 @@ blocked over the whole die.
 Power
 -----
 
-Both supplies enter on M9: 63 VDD and 64 VSS straps, 2.0 um wide and
+Both supplies enter on M9: 62 VDD and 62 VSS straps, 2.0 um wide and
 running the full height, VSS centred at x = 1.552 um and VDD at 4.624 um,
 each rail every 6.144 um. Under them M8 runs east-west (2.0 um straps over
 the tiles, 1.88 um in the spine, 0.98 um in the channels), and stacked vias
@@ -144,16 +144,18 @@ should load the block the same way, or use these figures.
 
 .. include:: figures/power.rst
 
-The drop analysis assumes 16 columns of bumps 25 um apart from
-x = 7.359 um, alternating VDD and VSS, in 4 rows 50 um apart from
-y = 17.745 um: 32 bumps a rail, 50 um apart, each a 16 um pad fed onto the
-M9 straps of its rail under it. The grid's DRC in the top shows no class of
+The drop analysis assumes 15 columns of bumps 25 um apart from
+x = 15.917 um, alternating VDD and VSS, in 4 rows 50 um apart from
+y = 17.745 um, each a 16 um pad fed onto the M9 straps of its rail under
+it. VDD has the odd column, so it has 32 bumps and VSS 28 (release 1.3
+had 16 columns and 32 bumps a rail). The project's analysis was also run
+with the rails swapped, for a chip whose grid gives VSS the odd column. The grid's DRC in the top shows no class of
 marker beyond a stock block's.
 
 Clock
 -----
 
-``clk`` is one pin on M5 at the south edge (x = 194.844 um). Every register
+``clk`` is one pin on M5 at the south edge (x = 190.908 um). Every register
 takes the rising edge, and the block has no other clock. Its tree starts at
 a BUFx16f behind the pin, and its leaves reach the registers after the
 insertion delays below.
@@ -173,8 +175,8 @@ demapper's registers, and the block's registers together with them. The
 view's clock-tree arcs give the chip's tree builder these delays. The
 figures hold for a sharp edge at the pin. The port budgets in the hand-off
 SDC count from one register near that mean,
-``u_sum_tree.g_row[0].pair_register[141]$_DFF_P_`` on the final database
-of ``clean-signoff-1.2``, named in each ``set_input_delay`` and
+``u_slot_pipeline.response_stage[12]$_SDFF_PP0_`` on the final database
+of ``clean-signoff-2.0``, named in each ``set_input_delay`` and
 ``set_output_delay``.
 
 Reset
@@ -202,24 +204,28 @@ Scan
 The block has full scan with muxed flops in 16 chains. Chain i runs from
 ``scan_in[i]`` through the top and on through one tile (chains 2k and 2k+1
 through tile k) to ``scan_out[i]``. The chains are built from inverting
-flops, so a chain of odd length returns its data inverted.
+flops, and repair put inverters between some of their links, so the table
+gives each chain's output as measured.
 
 ========================================================  =====================  ========
 Chains                                                    Flops (top + tile)     Output
 ========================================================  =====================  ========
-2, 12                                                     1,409 (315 + 1,094)    inverted
-0, 1, 3 to 11, 13, 14, 15                                 1,410 (316 + 1,094)    true
+0, 8                                                      1,409 (315 + 1,094)    inverted
+4                                                         1,410 (316 + 1,094)    inverted
+1 to 3, 5 to 7, 9 to 15                                   1,410 (316 + 1,094)    true
 ========================================================  =====================  ========
 
-The lengths were measured by a shift through every chain of release 1.3's
-final gate netlist (runs/slip/check-scan-cpr_top.txt). Release 1.3 threads
-its four new flops into chains 0, 4, 8 and 10, which held 1,409 flops and
-inverted in release 1.2, so those four no longer invert. The hand-off's
-``scan_chains.txt`` gives the order of every chain. Shift runs at up to 100 MHz with
-``scan_en`` at 1, which also opens every clock gate. ``scan_in`` and
-``scan_out`` have 200 ps budgets, and ``scan_en`` has 376 ps. In
-functional use ``scan_en`` must be held at 0: the functional constraints
-set it so, and the equivalence proofs of the netlists assume it.
+The lengths and outputs were measured by a shift through every chain of
+release 2.0's final gate netlist (runs/narrow/check-scan-cpr_top.txt),
+which also counts the inverters on each chain's path: 21 on chain 4, an
+even number on every other. The flag's four flops are ordinary scan flops
+in release 2.0, so the chains differ from release 1.3's. The hand-off's
+``scan_chains.txt`` gives the order of every chain. Shift runs at up to
+100 MHz with ``scan_en`` at 1, which also opens every clock gate.
+``scan_in`` and ``scan_out`` have 200 ps budgets, and ``scan_en`` has
+376 ps. In functional use ``scan_en`` must be held at 0: the functional
+constraints set it so, and the equivalence proofs of the netlists assume
+it.
 
 SRAMs
 -----
@@ -254,7 +260,7 @@ File                            Content
 
 The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT
 at 0.70 V and 25 C, FF at 0.77 V and 0 C. Sign-off timed the block in
-``func`` and ``shift`` at all three (``clean-signoff-1.2``).
+``func`` and ``shift`` at all three (``clean-signoff-2.0``).
 
 Spare cells
 -----------
@@ -263,8 +269,9 @@ From release 1.2 each level carries spare cells for fixes that change
 metal only. A cluster holds two INVx2, a BUFx2, two NAND2x1, a NOR2x1, an
 AOI22x1, an OAI22x1, an AO22x1 (a two-input mux with one of the inverters
 on its select) and an SDFHx1, all RVT, with a TIELO and a TIEHI of its own.
-The tile has 26 clusters on a grid of 13 by 2 over its core, and the top 34
-on a grid of 2 by 17 over the spine, none in a channel or a halo. Every
+The tile has 26 clusters on a grid of 13 by 2 over its core, and the top 28
+on a grid of 2 by 14 over the spine (34 on 2 by 17 in releases 1.2 and
+1.3), none in a channel or a halo. Every
 spare input, the flop's clock included, is tied to its cluster's TIELO, and
 every output is open. The hand-off's ``cpr_tile_spares.tsv`` and
 ``cpr_top_spares.tsv`` give each spare's name, cell, lower-left corner and
@@ -299,12 +306,43 @@ leaves gained a flop each and a few nets were rerouted, so the port
 timing moved by up to 1.95 ps at SS (setup of ``eq_frame_start``), 1.49 ps
 at TT and 1.32 ps at FF against release 1.2's.
 
+Release 2.0: the derivative top
+-------------------------------
+
+Release 2.0 carries release 1.3's function, ``STATUS`` bit 2 included, and
+release 1.2's tile byte for byte, but its top is synthesized and laid out
+again on a narrower outline, so it is a new macro. What changes for the
+chip against release 1.3:
+
+* The die is 381.834 um wide instead of 389.718 um, at the same height
+  (70,827 um2 instead of 72,289 um2). The west and east pins keep their
+  bands, layers and order. The south pins keep their order at a pitch of
+  1.63 um instead of 1.85 um, so ``clk`` moves from x = 194.844 um to
+  190.908 um.
+* The M9 straps and the bump pattern follow the narrower die: 15 bump
+  columns instead of 16 (see "Power").
+* The flag's logic is ordinary logic now, and no spare cell is used. The
+  top has 28 spare clusters (336 cells with their ties) in
+  ``cpr_top_spares.tsv``, every one free. Release 1.3's spare list does not
+  apply.
+* The top's netlist, SDC, Liberty and SPEF are new, and the port timing
+  and clock figures above are release 2.0's.
+* The layout tool's buffers against crosstalk on wires into and over the
+  tiles are turned off in the derivative (specification, "Derivative
+  top"). No check of this project measures crosstalk, so the chip's
+  crosstalk analysis should cover the top's M7 wires over the tiles
+  (``dec_phase`` among them), the 64 ``eq_`` and 72 ``dm_`` wires that each
+  channel carries side by side for 161 um, and the partial sums beside the
+  SRAM column.
+
 Open items
 ----------
 
 * The sign-off's drop analysis reads over 2% at the tiles' single analysis
   nodes only; with the tiles' current spread along their pins the block
   reads under 2% (see "Power").
+* No crosstalk analysis was run on the block, and release 2.0's top has no
+  repair buffers against it (see "Release 2.0: the derivative top").
 * The SRAMs have empty layouts in the GDS and typical-only timing, so the
   GDS is not complete for tape-out, and every figure that rests on the SRAMs
   is an estimate.

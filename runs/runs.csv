@@ -33,3 +33,5 @@ narrow-3,cpr_top_narrow,8_final (growth 0.235; crosstalk buffers off; spine 45.8
 narrow-3b,cpr_top_narrow,8_final (growth 0.261; crosstalk buffers off; spine 45.1%),22.2,0.0,10.3,0,0,4054.6,29221
 narrow-4,cpr_top_narrow,8_final (growth 0.087 from narrow-3; crosstalk buffers off; spine 51.8%),17.6,0.0,10.5,0,0,4031.3,28841
 narrow-5,cpr_top_narrow,8_final (growth 0.085 from narrow-3; 28 spare clusters; crosstalk buffers off; spine 51.6%; sign-off all but ir (tool) and record),19.9,0.0,10.2,0,0,4006.5,28679
+clean-signoff-2.0,cpr_tile,8_final and GDS (sign-off PASS; release 1.2's tile rebuilt byte for byte),26.3,0.0,10.2,0,0,3524.0,26888
+clean-signoff-2.0,cpr_top_narrow,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; own checks pass; release 2.0),28.1,0.0,7.9,0,0,4006.5,28679

@@ -28,6 +28,23 @@ cpr_top,setup_slack_ns,0.026903
 cpr_top,synth_cells,21619
 cpr_top,timed_endpoints,23062
 cpr_top,wire_length_um,387071
+cpr_top_narrow,bench_cycles,1554
+cpr_top_narrow,bench_latency_cycles,20
+cpr_top_narrow,bench_steady_end_ns,1457.61
+cpr_top_narrow,bench_steady_start_ns,47.05
+cpr_top_narrow,bench_symbols_per_cycle,16
+cpr_top_narrow,cell_area_um2,3910.98
+cpr_top_narrow,core_area_um2,70214.8
+cpr_top_narrow,die_area_um2,70826.4
+cpr_top_narrow,excepted_endpoints,0
+cpr_top_narrow,exceptions,2
+cpr_top_narrow,hold_slack_ns,0.007877
+cpr_top_narrow,period_ns,0.941
+cpr_top_narrow,power_mw,214.148
+cpr_top_narrow,setup_slack_ns,0.028147
+cpr_top_narrow,synth_cells,21879
+cpr_top_narrow,timed_endpoints,23078
+cpr_top_narrow,wire_length_um,381805
 cpr_top_slip,bench_cycles,1554
 cpr_top_slip,bench_latency_cycles,20
 cpr_top_slip,bench_steady_end_ns,1457.61
