@@ -121,7 +121,9 @@ Hand-off
 build/narrow/handoff: the derivative top (GDS with the tiles merged, LEF
 with its free M7 tracks open, Liberty and SPEF at SS, TT and FF, netlist,
 both SDCs, the spare list, the chain list) and release 1.2's tile, with the
-manifest. Its view comparison passed at SS, TT and FF.
+manifest (76 files, all of commit e4026a8, the tag's). Its view comparison
+passed at SS, TT and FF (0.1 ps at most), and its spare list holds all 336
+spares.
 
 Continuous integration (``.ci/run``) passed from a fresh clone of commit
 88cb371 with an empty HOME in 887 s (CI PASS), with the derivative's lock
