@@ -530,8 +530,10 @@ so it adds no depth to the unwrap loop, and 5,054 flops make segments of
        cannot measure it. The plan names all three groups of exposed
        wires, the integration notes hand them to the chip team's crosstalk
        analysis, and the release lists the block as without one.
-     - none here (listed in the integration notes' open items and in the
-       release record)
+     - ``check-crosstalk-bound`` (the top's coupling counted twice at SS
+       and not at all at FF): the derivative reads -28.8 ps setup and
+       -7.5 ps hold, release 1.3 -10.0 ps and +8.5 ps; listed in
+       signoff/pending and the integration notes' open items
    * - D2
      - The spine was sized from one run on another width, the growth did
        not follow the plan's own formula ((3,943 - 94) / 3,547 - 1 = 0.085,

@@ -342,7 +342,13 @@ Open items
   nodes only; with the tiles' current spread along their pins the block
   reads under 2% (see "Power").
 * No crosstalk analysis was run on the block, and release 2.0's top has no
-  repair buffers against it (see "Release 2.0: the derivative top").
+  repair buffers against it (see "Release 2.0: the derivative top"). With
+  the top's coupling capacitance counted twice at SS, flat setup reads
+  -28.8 ps, and with it left out at FF, flat hold reads -7.5 ps
+  (runs/narrow/check-crosstalk-bound.txt). That bound takes every
+  neighbour as switching at once and overstates crosstalk, and release
+  1.3 reads -10.0 ps and +8.5 ps under it, but the chip's crosstalk
+  analysis should cover the wires that the release 2.0 section names.
 * The SRAMs have empty layouts in the GDS and typical-only timing, so the
   GDS is not complete for tape-out, and every figure that rests on the SRAMs
   is an estimate.

@@ -98,6 +98,9 @@ def flat(arguments):
             first = first or summary
             constraints.add(summary.get("sdc", "?"))
             missed = [name for name, value in zip(FIGURES, figures) if value < 0]
+            coupling = float(summary.get("top_coupling", "1"))
+            if coupling != arguments.top_coupling:
+                missed.append(f"top coupling counted {coupling:g} times, {arguments.top_coupling:g} asked")
             if tiles != arguments.tiles:
                 missed.append(f"{tiles} tiles linked")
             missed.extend(reference_problems(summary, arguments.propagated))
@@ -133,6 +136,9 @@ def flat(arguments):
     lines.append(f"Constraints: {' '.join(sorted(constraints)) or '?'}")
     if first:
         lines.extend(source_lines(first))
+    if arguments.top_coupling != 1.0:
+        lines.append(f"The top's coupling capacitance counts {arguments.top_coupling:g} times, each neighbour taken as "
+                     f"switching {'against' if arguments.top_coupling > 1 else 'with'} the victim; the tiles' as extracted.")
     lines.append("")
     lines.append(f"{'mode':<6} {'corner':<6} {'setup WNS':>10} {'setup TNS':>10} {'hold WNS':>10} "
                  f"{'hold TNS':>10}  {'tiles':>5}  {'unannotated':>11}  result")
@@ -222,6 +228,8 @@ def main():
     flat_parser.add_argument("--corners", nargs="+", required=True)
     flat_parser.add_argument("--tiles", type=int, default=8)
     flat_parser.add_argument("--propagated", type=int, choices=(0, 1), required=True)
+    flat_parser.add_argument("--top-coupling", type=float, default=1.0,
+                             help="times that the sessions counted the top's coupling capacitance")
     flat_parser.add_argument("--report", required=True)
     unwrap_parser = commands.add_parser("unwrap")
     unwrap_parser.add_argument("--summary", required=True)

@@ -42,8 +42,13 @@ foreach inst [get_cells -quiet u_tile_*] {
     lappend tiles [get_full_name $inst]
   }
 }
+# CHECK_TOP_COUPLING counts the top's coupling capacitance that many times, as a bound where no crosstalk runs.
+set top_coupling 1.0
+if {[info exists ::env(CHECK_TOP_COUPLING)] && $::env(CHECK_TOP_COUPLING) ne ""} {
+  set top_coupling $::env(CHECK_TOP_COUPLING)
+}
 if {$::env(CHECK_TOP_SPEF) ne ""} {
-  read_spef $::env(CHECK_TOP_SPEF)
+  read_spef -coupling_reduction_factor $top_coupling $::env(CHECK_TOP_SPEF)
 }
 if {$::env(CHECK_TILE_SPEF) ne "" && $::env(CHECK_UNWRAP) eq ""} {
   foreach tile $tiles {
@@ -124,6 +129,9 @@ if {$tile_spef eq "" || $::env(CHECK_UNWRAP) ne ""} {
   set tile_spef none
 }
 puts $summary "tile_spef $tile_spef"
+if {$top_coupling != 1.0} {
+  puts $summary "top_coupling $top_coupling"
+}
 puts $summary "clocks [expr {$::env(CHECK_PROPAGATED) ? "propagated" : "ideal"}]"
 puts $summary "tiles [llength $tiles]"
 puts $summary "registers [llength [all_registers]]"

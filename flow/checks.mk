@@ -32,6 +32,7 @@ TOP_DB := $(abspath $(CHECK_TOP))/$(TOP_STAGE).odb
 stage_def = $(1)/$(if $(filter $(FINAL_STAGE),$(2)),final,$(2)).def
 
 .PHONY: own-checks check-scan check-scan-tile check-scan-top check-timing check-unwrap check-latency check-xprop \
+  check-crosstalk-bound \
   check-floorplan-stage check-floorplan-stage-tile check-floorplan-stage-top slice-check-stage check-sources \
   check-ir-spread
 
@@ -144,6 +145,24 @@ check-timing: $(TILE_NETLIST) $(TOP_NETLIST) $(TIMING_SDCS) flow/check_timing.tc
 	  $(call timing_command,flow/check_timing.tcl,$(TIMING)/$(mode)_$(corner).log) || true;))
 	python3 flow/check_timing.py flat --folder $(TIMING) --modes $(TIMING_MODES) --corners $(TIMING_CORNERS) \
 	  --propagated $(CLOCKS_PROPAGATED) --report $(REPORTS)/check-timing.txt
+
+# a bound on crosstalk where none is analysed: the top's coupling capacitance counted twice for setup at the slow
+# corner and not at all for hold at the fast one, the tiles' as extracted
+CROSSTALK := $(CHECKS)/crosstalk
+
+check-crosstalk-bound: $(TILE_NETLIST) $(TOP_NETLIST) $(call TIMING_SDC,func) flow/check_timing.tcl flow/check_timing.py
+	rm -rf $(CROSSTALK) && mkdir -p $(CROSSTALK)/against $(CROSSTALK)/with
+	$(call timing_env,func,ss,$(CROSSTALK)/against/func_ss.txt) CHECK_TOP_COUPLING=2 \
+	  $(call timing_command,flow/check_timing.tcl,$(CROSSTALK)/against/func_ss.log) || true
+	$(call timing_env,func,ff,$(CROSSTALK)/with/func_ff.txt) CHECK_TOP_COUPLING=0 \
+	  $(call timing_command,flow/check_timing.tcl,$(CROSSTALK)/with/func_ff.log) || true
+	status=0; \
+	python3 flow/check_timing.py flat --folder $(CROSSTALK)/against --modes func --corners ss --top-coupling 2 \
+	  --propagated $(CLOCKS_PROPAGATED) --report $(CROSSTALK)/against.txt > /dev/null || status=1; \
+	python3 flow/check_timing.py flat --folder $(CROSSTALK)/with --modes func --corners ff --top-coupling 0 \
+	  --propagated $(CLOCKS_PROPAGATED) --report $(CROSSTALK)/with.txt > /dev/null || status=1; \
+	cat $(CROSSTALK)/against.txt $(CROSSTALK)/with.txt > $(REPORTS)/check-crosstalk-bound.txt; \
+	grep "^flat timing" $(REPORTS)/check-crosstalk-bound.txt; exit $$status
 
 # the unwrap loop: U back to itself through logic alone, within one cycle at the slow corner
 UNWRAP_REGISTER := u_unwrap.phase

@@ -137,9 +137,37 @@ and records have changed, so ``make narrow`` at the tag rebuilds these
 databases. ``make`` still rebuilds release 1.2's databases and ``make eco``
 release 1.3's.
 
-Not judged by these runs: crosstalk, which no check of the project
-measures and against which the derivative has no repair buffers (the
-integration notes name the exposed wires); the SRAMs' layouts, which are
+Crosstalk
+---------
+
+No check of the project analyses crosstalk, and the derivative has no
+repair buffers against it. After the release runs, an own check was added
+that bounds it (``make check-crosstalk-bound``, part of ``make
+narrow-own-checks``): flat timing with the top's coupling capacitance
+counted twice at SS for setup and left out at FF for hold, the tiles' as
+extracted. It ran in the working checkout on the databases of the clean
+run, on the derivative and, for comparison, on release 1.3's top:
+
+==========================  ===========================  ===========================
+Bound                       release 2.0                  release 1.3
+==========================  ===========================  ===========================
+setup at SS, coupling x2    -28.8 ps (TNS -172.5 ps)     -10.0 ps (TNS -10.0 ps)
+hold at FF, coupling x0     -7.5 ps (TNS -12.7 ps)       +8.5 ps
+==========================  ===========================  ===========================
+
+The derivative's worst setup paths are a feed register into the pilot
+unit, a tile's partial sums into the sum tree and ``eq_data`` inputs; its
+hold misses are on ``scan_in[7]`` and ``eq_data`` inputs, whose budgets
+count from a reference clock that the bound also moves. The bound takes
+every neighbour as switching against or with the victim at once, clock
+nets included, so it overstates what a crosstalk analysis would find, but
+it shows that the buffers that the derivative leaves out did carry
+margin. It is listed in signoff/pending (``narrow-check-crosstalk-bound``)
+and in the integration notes' open items.
+
+Not judged by these runs: a crosstalk analysis, and the coupling of the
+top's M7 wires to the tiles' M6 wires below, which neither level's
+extraction holds; the SRAMs' layouts, which are
 empty, and their timing, which rests on typical-only views; the tile's
 inside by the top's LVS, which traces to the tile's pins; the flag's nine
 directed runs at the release, since they form an extra bench; delays in
