@@ -121,7 +121,7 @@ Hand-off
 build/narrow/handoff: the derivative top (GDS with the tiles merged, LEF
 with its free M7 tracks open, Liberty and SPEF at SS, TT and FF, netlist,
 both SDCs, the spare list, the chain list) and release 1.2's tile, with the
-manifest (76 files, all of commit e4026a8, the tag's). Its view comparison
+manifest (76 files, all of commit 8ed0d1d, the tag's). Its view comparison
 passed at SS, TT and FF (0.1 ps at most), and its spare list holds all 336
 spares.
 
@@ -131,8 +131,9 @@ and design checks and its early sign-off on its synthesis among its parts,
 while the clean clone's own checks and the release runs above shared the
 machine.
 
-Release 2.0 is tagged ``release-2.0`` on the commit that records it. Since
-02f11fa only the drop check with swapped rails (88cb371), the tools' notes
+Release 2.0 is tagged ``release-2.0`` on the commit that records it, the
+crosstalk bound below included. Since 02f11fa only the drop check with
+swapped rails (88cb371), the crosstalk bound (8ed0d1d), the tools' notes
 and records have changed, so ``make narrow`` at the tag rebuilds these
 databases. ``make`` still rebuilds release 1.2's databases and ``make eco``
 release 1.3's.
