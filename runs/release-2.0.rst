@@ -129,7 +129,8 @@ Continuous integration (``.ci/run``) passed from a fresh clone of commit
 88cb371 with an empty HOME in 887 s (CI PASS), with the derivative's lock
 and design checks and its early sign-off on its synthesis among its parts,
 while the clean clone's own checks and the release runs above shared the
-machine.
+machine, and again from a fresh clone of 22acc25, the commit after the
+tag's that names it in the README, in 838 s.
 
 Release 2.0 is tagged ``release-2.0`` on the commit that records it, the
 crosstalk bound below included. Since 02f11fa only the drop check with
