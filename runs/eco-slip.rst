@@ -97,7 +97,7 @@ record is ``make signoff`` from a clean checkout (runs/release-1.3.rst).
 The mutant draw over the patched RTL put no mutant in the new lines, so
 the faults check stands in for them: five deliberate bugs in the flag's
 lines (eco/slip/faults) are planted in a copy, and each fails the flag's
-directed runs (``PASS faults 5 of 5 items``). The eqcheck proof of the
+directed runs (``PASS faults 5 of 5 items``). The equivalence tool's proof of the
 ECO's netlist against the patched RTL passed in 15 s, and the same proof
 against release 1.2's RTL failed, as it must (NOT-EQUIVALENT).
 

@@ -41,7 +41,8 @@ metal only                                     no cell added, removed,      0, 0
                                                moved or resized             pins, pin order, outline kept
 nets rerouted                                  recorded beside the nets     59, for 52 nets touched
                                                that the fix needed
-function, equivalence                          equiv, rtl and eqcheck       all three pass
+function, equivalence                          equiv, rtl and the           all three pass
+                                               equivalence tool's proof
 bench, coverage, mutants                       the limits' bars             pass (12 released runs,
                                                                             9 directed, 5 faults)
 scan                                           nearest chain within one     chains 0, 4, 8, 10; 315 to

@@ -71,9 +71,9 @@ main bench, flag's runs, coverage,          the limits' bars             12 rele
 mutants, faults                                                          runs as the extra bench, 100%
                                                                          lines and branches, 96.7% and
                                                                          90.0%, 5 of 5 faults
-equivalence                                 equiv, rtl and an eqcheck    all three pass (the proof in
-                                            proof against the patched    14 s)
-                                            RTL
+equivalence                                 equiv, rtl and a proof by    all three pass (the proof in
+                                            the equivalence tool         14 s)
+                                            against the patched RTL
 four-state reset, gate-level runs           pass                         pass (latency 20, 9 flag runs
                                                                          on the gate netlists)
 routing, DRC, LVS, antenna                  as in 1.2                    0 violations, no class beyond a
