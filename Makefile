@@ -273,9 +273,11 @@ $(TOP_OPEN_LEF): $(TOP_LEF) $(TOP)/final.gds flow/lef_open_tracks.py
 	  --layer M7 --out $@.new --report $(TOP)/views/m7_tracks.txt
 	mv $@.new $@
 
-# release 2.1 hands off the derivative top and its tile (flow/narrow.mk); eco-handoff is release 1.3's
-# (eco/slip/eco.mk) and base-handoff release 1.2's, the ECO's start
-handoff: narrow-handoff
+# release 3.0 hands off the speed grade's tile and top (flow/fast.mk), handoff-2.1 release 2.1's derivative top and
+# its tile (flow/narrow.mk), eco-handoff release 1.3's (eco/slip/eco.mk) and base-handoff release 1.2's
+.PHONY: handoff-2.1
+handoff: fast-handoff
+handoff-2.1: narrow-handoff
 
 base-handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_OPEN_LEF) $(HANDOFF_SDCS) $(HANDOFF)/view-check.txt \
   flow/handoff_manifest.py
@@ -341,6 +343,9 @@ include eco/slip/eco.mk
 
 # release 2.1's derivative top and its tile, after the ECO whose patched sources it builds
 include flow/narrow.mk
+
+# release 3.0, the 1.125 GHz speed grade of release 2.1
+include flow/fast.mk
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -350,9 +355,18 @@ signoff-top: $(TOP)/final.gds
 	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cpr_top
 signoff-slip: eco
 	signoff run signoff/cpr_top_slip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cpr_top_slip
-# make signoff builds and signs off the newest release, 2.1: its tile and the derivative top, with their own checks.
-# Releases 1.2 and 1.3 build and sign off from the same checkout under signoff-1.2 and signoff-1.3.
+# make signoff builds and signs off the newest release, 3.0: its tile and top, with their own checks.
+# Releases 1.2, 1.3 and 2.1 build and sign off from the same checkout under signoff-1.2, signoff-1.3 and signoff-2.1.
+.PHONY: signoff-2.1
 signoff:
+	@status=0; \
+	$(MAKE) fast || status=1; \
+	$(MAKE) signoff-fast-tile || status=1; \
+	$(MAKE) signoff-fast || status=1; \
+	$(MAKE) fast-own-checks || status=1; \
+	exit $$status
+
+signoff-2.1:
 	@status=0; \
 	$(MAKE) narrow || status=1; \
 	$(MAKE) signoff-narrow-tile || status=1; \

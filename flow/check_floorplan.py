@@ -8,8 +8,12 @@ from pathlib import Path
 
 from slice_place import read_def, read_lef_sizes, unescape
 
-REPEATER_PREFIXES = ("BUF", "INV", "HB", "TAPCELL")
+REPEATER_PREFIXES = ("BUF", "INV", "CKINVDC", "HB", "TAPCELL")
 ORIENT_NAMES = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+ROUTE_KINDS = ("ROUTED", "FIXED", "COVER", "NOSHIELD")
+ROUTE_START = re.compile(r"\+\s+(ROUTED|FIXED|COVER|NOSHIELD)\s")
+CONTROL_USES = ("CLOCK", "POWER", "GROUND", "SCAN", "RESET")
+VIA_ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW", "R0", "R90", "R180", "R270", "MX", "MY", "MXR90", "MYR90")
 
 
 def read_settings(path):
@@ -59,6 +63,165 @@ def box_of(component, sizes, units):
 
 def overlaps(first, second):
     return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def read_fences(path):
+    """The REGIONS rectangles and the GROUPS members and region of a DEF, read line by line."""
+    regions = {}
+    groups = {}
+    section = None
+    words = []
+    with open(path) as lines:
+        for line in lines:
+            if section is None:
+                if line.startswith(("REGIONS ", "GROUPS ")):
+                    section = line.split()[0]
+                continue
+            if line.startswith(f"END {section}"):
+                section = None
+                continue
+            words.extend(line.split())
+            if not words or words[-1] != ";":
+                continue
+
+            # one whole statement: "- name ... ;"
+            if words[0] == "-" and section == "REGIONS":
+                numbers = [int(word) for word in words[2:words.index("+") if "+" in words else -1]
+                           if word.lstrip("-").isdigit()]
+                regions[words[1]] = [(min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))
+                                     for x1, y1, x2, y2 in zip(*[iter(numbers)] * 4)]
+            elif words[0] == "-":
+                end = words.index("+") if "+" in words else len(words) - 1
+                region = words[words.index("REGION") + 1] if "REGION" in words else None
+                groups[words[1]] = (words[2:end], region)
+            words = []
+    return regions, groups
+
+
+def route_shapes(words):
+    """The wires, vias and patches of one net statement's routing, as (layer, box) pairs in DEF units."""
+    shapes = []
+    layer = None
+    point = None
+    index = 0
+    while index < len(words):
+        word = words[index]
+        if word == "+":
+            kind = words[index + 1] if index + 1 < len(words) else ""
+            layer = words[index + 2] if kind in ROUTE_KINDS else None
+            point = None
+            index += 3 if kind in ROUTE_KINDS else 1
+        elif word == "NEW":
+            layer = words[index + 1]
+            point = None
+            index += 2
+        elif layer is None or word == ";":
+            layer = None
+            index += 1
+        elif word == "TAPER":
+            index += 1
+        elif word in ("TAPERRULE", "STYLE", "MASK"):
+            index += 2
+        elif word in ("(", "VIRTUAL"):
+            end = words.index(")", index)
+            values = words[words.index("(", index) + 1:end]
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            extension = int(values[2]) if len(values) > 2 else 0
+            if point is not None and word == "(":
+                shapes.append((layer, wire_box(point, (x, y, extension))))
+            point = (x, y, extension)
+            index = end + 1
+        elif word == "RECT":
+            x1, y1, x2, y2 = (int(value) for value in words[index + 2:index + 6])
+            shapes.append((layer, (point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)))
+            index += 7
+        else:
+            shapes.append((word, (point[0], point[1], point[0], point[1])))
+            index += 2 if index + 1 < len(words) and words[index + 1] in VIA_ORIENTS else 1
+    return shapes
+
+
+def wire_box(start, end):
+    """A wire's centre line from start to end, each (x, y, extension), stretched by the extensions."""
+    (x1, y1, extend1), (x2, y2, extend2) = sorted([start, end])
+    if y1 == y2:
+        return (x1 - extend1, y1, x2 + extend2, y2)
+    if x1 == x2:
+        return (x1, y1 - extend1, x2, y2 + extend2)
+    return (x1, min(y1, y2), x2, max(y1, y2))
+
+
+def read_routes(path, wanted):
+    """Whether the NETS section holds routing, and the USE and routed shapes of the wanted nets."""
+    routed = False
+    uses = {}
+    shapes = {}
+    inside = False
+    name = None
+    lines_of_net = []
+
+    def finish():
+        if name is None:
+            return False
+        words = " ".join(lines_of_net).replace(";", " ; ").split()
+        if "USE" in words:
+            uses[name] = words[words.index("USE") + 1]
+        shapes[name] = route_shapes(words)
+        return bool(shapes[name])
+
+    with open(path) as lines:
+        for line in lines:
+            if not inside:
+                inside = line.startswith("NETS ")
+                continue
+            if line.startswith("END NETS"):
+                break
+            stripped = line.lstrip()
+
+            # A net's statement starts with "- name"; the routing of nets that are not wanted is only looked at
+            # until the first routed net shows the DEF to be routed.
+            if stripped.startswith("- "):
+                routed = finish() or routed
+                name = stripped.split(None, 2)[1]
+                if name not in wanted:
+                    name = None
+                lines_of_net = []
+            if name is not None:
+                lines_of_net.append(line)
+            elif not routed and ROUTE_START.search(line):
+                routed = True
+        routed = finish() or routed
+    return routed, uses, shapes
+
+
+def length_over(box, outline):
+    """The length of a shape over an outline's interior in DEF units, or None if it stays outside."""
+    spans = []
+    for low, high, edge_low, edge_high in ((box[0], box[2], outline[0], outline[2]),
+                                           (box[1], box[3], outline[1], outline[3])):
+        if low == high:
+            if not edge_low < low < edge_high:
+                return None
+            spans.append(0)
+        else:
+            span = min(high, edge_high) - max(low, edge_low)
+            if span <= 0:
+                return None
+            spans.append(span)
+    return max(spans)
+
+
+def stream_nets(design, repeaters):
+    """Nets on an eq_* or dm_* port or on a channel repeater, less those on the clock, reset and scan ports."""
+    streams = set()
+    for net, members in design["nets"].items():
+        ports = [pin for instance, pin in members if instance == "PIN"]
+        if any(port in ("clk", "rst_n") or port.startswith("scan_") for port in ports):
+            continue
+        if any(port.startswith(("eq_", "dm_")) for port in ports) or any(instance in repeaters for instance, _ in members):
+            streams.add(net)
+    return streams
 
 
 def downstream(design, pins_of, net, depth=64):
@@ -268,6 +431,62 @@ def main():
         checker.check("channels", max(widths) <= 12.0 and not logic,
                       f"widths {min(widths):.2f} to {max(widths):.2f} um, {len(logic)} cells other than repeaters"
                       + (f", first {unescape(logic[0])}" if logic else ""))
+
+        # stream wires: routed clear of the tiles, or repeaters placed in their own channel's fence
+        regions, groups = read_fences(arguments.def_file)
+        channel_groups = {name: group for name, group in groups.items() if name.startswith("channel_repeaters")}
+        repeaters = {member for members, _ in channel_groups.values() for member in members}
+        streams = stream_nets(design, repeaters)
+        routed, uses, routes = read_routes(arguments.def_file, streams)
+        outlines = {name: box_of(tile, sizes, units) for name, tile in tiles.items()}
+
+        # routed: no stream wire or via over a tile
+        if routed:
+            examined = sorted(net for net in streams if uses.get(net, "SIGNAL") not in CONTROL_USES)
+            crossings = {}
+            for net in examined:
+                for layer, box in routes.get(net, []):
+                    for tile, outline in outlines.items():
+                        length = length_over(box, outline)
+                        if length is not None:
+                            over = crossings.setdefault(net, {})
+                            over[(unescape(tile), layer)] = over.get((unescape(tile), layer), 0) + length
+            worst = sorted(crossings, key=lambda net: (-sum(crossings[net].values()), net))
+            listed = []
+            for net in worst[:10]:
+                parts = sorted(crossings[net].items(), key=lambda item: -item[1])
+                listed.append(f"{unescape(net)} (" + ", ".join(f"{tile} {layer} {length / units:.2f} um"
+                                                              for (tile, layer), length in parts) + ")")
+            checker.check("stream wires", not crossings,
+                          f"routed: {len(examined)} stream nets (eq_*, dm_*, channel repeaters), {len(crossings)} over a tile"
+                          + (": " + "; ".join(listed) if listed else ""))
+
+        # placed: each channel repeater inside its group's region
+        elif channel_groups:
+            outside = []
+            for group, (members, region) in sorted(channel_groups.items()):
+                fences = regions.get(region, [])
+                for member in members:
+                    component = components.get(member)
+                    box = box_of(component, sizes, units) if component and component["x"] is not None else None
+                    if box is None or not any(fence[0] <= box[0] and fence[1] <= box[1] and box[2] <= fence[2]
+                                              and box[3] <= fence[3] for fence in fences):
+                        outside.append((member, group, region, box))
+            one_fence = len(channel_groups) == 1
+            fence = "the one fence for all channels" if one_fence else f"their own channel's fence ({len(channel_groups)} fences)"
+            detail = f"placed: {len(repeaters)} channel repeaters, {len(outside)} outside {fence}"
+            if outside:
+                member, group, region, box = outside[0]
+                found = [name for name, fences in regions.items() if box and any(overlaps(box, fence) for fence in fences)]
+                where = "not placed"
+                if box:
+                    where = f"at {box[0] / units:.2f} {box[1] / units:.2f} um in {' '.join(found) or 'no region'}"
+                detail += f", first {unescape(member)} of {group} (region {region}) {where}"
+            if one_fence:
+                detail += "; with one fence this checks membership of that fence only"
+            checker.check("stream wires", not outside, detail)
+        else:
+            checker.check("stream wires", False, "no routing and no channel repeater groups in the DEF, nothing to check")
 
     # scan chains: traced through the placed netlist
     chains = int(settings["scan_chains"])

@@ -14,7 +14,12 @@ TILE_STAGE ?= $(CHECK_STAGE)
 TOP_STAGE ?= $(CHECK_STAGE)
 
 CHECKS ?= build/checks
-REPORTS ?= runs
+# the functional clock of the release under check, and its top's limits
+CLOCK_PERIOD_PS ?= 941
+GATE_PERIOD_NS = $(shell echo "scale=3; $(CLOCK_PERIOD_PS) / 1000" | bc | sed 's/^\./0./')
+TOP_LIMITS ?= signoff/cpr_top.limits.toml
+# Reports go into the build folder; records-1.2 renews the committed ones in runs/ from there.
+REPORTS ?= $(CHECKS)/reports
 CHECK_BENCH ?= tb/cpr_tb.sv
 CHECK_RTL ?= rtl
 CHECK_CONFIG ?= signoff/cpr_top.toml
@@ -31,7 +36,7 @@ TOP_DB := $(abspath $(CHECK_TOP))/$(TOP_STAGE).odb
 # the DEF of a stage: $(1) level folder, $(2) stage
 stage_def = $(1)/$(if $(filter $(FINAL_STAGE),$(2)),final,$(2)).def
 
-.PHONY: own-checks check-scan check-scan-tile check-scan-top check-timing check-unwrap check-latency check-xprop \
+.PHONY: records-1.2 own-checks check-scan check-scan-tile check-scan-top check-timing check-unwrap check-latency check-xprop \
   check-crosstalk-bound check-crosstalk \
   check-floorplan-stage check-floorplan-stage-tile check-floorplan-stage-top slice-check-stage check-sources \
   check-ir-spread
@@ -223,13 +228,13 @@ check-crosstalk: $(TILE_NETLIST) $(TOP_NETLIST) $(TIMING_SDCS) $(XTALK_SEQ_LIBS)
 	  --merge-report $(XTALK)/merged.txt \
 	  --signoff tile:$(CHECK_TILE_SIGNOFF)/report.json top:$(CHECK_SIGNOFF)/report.json \
 	  --signoff-timing tile:$(CHECK_TILE_SIGNOFF)/timing top:$(CHECK_SIGNOFF)/timing \
-	  --tolerance-ps $(XTALK_TOLERANCE_PS) --title "Crosstalk timing of $(TILE_DB) and $(TOP_DB)" \
+	  --tolerance-ps $(XTALK_TOLERANCE_PS) --title "Crosstalk timing of $(TILE)/$(TILE_STAGE).odb and $(CHECK_TOP)/$(TOP_STAGE).odb" \
 	  --report $(REPORTS)/$(XTALK_REPORT)
 
 # the unwrap loop: U back to itself through logic alone, within one cycle at the slow corner
 UNWRAP_REGISTER := u_unwrap.phase
 UNWRAP_BITS := 7
-UNWRAP_PERIOD_PS := 941
+UNWRAP_PERIOD_PS = $(CLOCK_PERIOD_PS)
 
 check-unwrap: $(TILE_NETLIST) $(TOP_NETLIST) $(call TIMING_SDC,func) flow/check_timing.tcl flow/check_timing.py
 	@mkdir -p $(TIMING)
@@ -246,7 +251,7 @@ LATENCY_LIMIT := 26
 check-latency: $(TOP_GATES) $(CHECK_BENCH) flow/check_bench.py
 	rm -rf $(LATENCY) && mkdir -p $(LATENCY)
 	printf '%s\n' $(TOP_GATES) $(CHECK_BENCH) > $(LATENCY)/files.f
-	$(call gate_sim_command,$(LATENCY)/files.f,cpr_tb,$(LATENCY)/workload.log,+test=workload +period_ns=0.941) || true
+	$(call gate_sim_command,$(LATENCY)/files.f,cpr_tb,$(LATENCY)/workload.log,+test=workload +period_ns=$(GATE_PERIOD_NS)) || true
 	python3 flow/check_bench.py --log $(LATENCY)/workload.log --max-latency $(LATENCY_LIMIT) \
 	  --title "Latency of the workload case on the gate netlists ($(TILE_NETLIST), $(TOP_NETLIST))" \
 	  --report $(REPORTS)/check-latency.txt
@@ -306,5 +311,10 @@ check-ir-spread: flow/check_ir.py flow/ir_drop.tcl flow/power_sources.py
 	python3 flow/check_ir.py --tool $(IR_TOOL) --def $(CHECK_TOP)/final.def \
 	  --lefs $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF) \
 	  --power $(CHECK_SIGNOFF)/power/instances.tsv --tile-report $(CHECK_TILE_SIGNOFF)/report.json \
-	  --limits signoff/cpr_top.limits.toml --config $(CHECK_CONFIG) --sources $(IR_CHECK)/sources \
+	  --limits $(TOP_LIMITS) --config $(CHECK_CONFIG) --sources $(IR_CHECK)/sources \
 	  --out $(IR_CHECK) --report $(REPORTS)/$(IR_REPORT)
+
+# the committed records of release 1.2's own checks, renewed from the last own-checks
+records-1.2:
+	@test -n "$$(ls $(REPORTS)/*.txt 2>/dev/null)" || { echo "records-1.2: run make own-checks first"; exit 1; }
+	cp $(REPORTS)/*.txt runs/

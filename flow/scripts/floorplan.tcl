@@ -75,6 +75,11 @@ if {$design eq "cpr_tile"} {
   set core_height [expr {$rows * $row_height}]
   set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
   set core_width [expr {$sites * $site_width}]
+
+  # an outline kept from an earlier release, whatever this netlist's area would give
+  if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+  }
   set die_width [expr {$core_width + $margin_x}]
   set die_height [expr {$core_height + $margin_y}]
   set core_x [expr {$margin_west * $site_width}]
@@ -178,6 +183,9 @@ if {$design eq "cpr_tile"} {
   set spine_place [expr {($final_area / $utilization + $macro_area) / $core_height}]
   set spine_place [expr {max($spine_place, $spine_min)}]
   set spine [snap_up [expr {$spine_place + 2 * $halo_x}] $site_width]
+  if {[info exists spine_width]} {
+    set spine $spine_width
+  }
   set core_width [expr {2 * $tile_width + $spine}]
   set die_width [expr {$core_width + 2 * $core_x}]
   set die_height [expr {$core_y + $core_height + $core_margin}]
@@ -260,17 +268,35 @@ if {$design eq "cpr_tile"} {
   }
 
   # channels: a fence that holds the port buffers of the channel's lanes and nothing else
-  # Placement, repair and legalization all keep cells outside a fence unless they belong to its group.
-  set channels [odb::dbRegion_create $block channels]
-  $channels setRegionType EXCLUSIVE
+  # Placement, repair and legalization all keep cells outside a fence unless they belong to its group. With
+  # channel_fences set to "each", every channel is a fence of its own: a repeater that repair adds to a lane's wire
+  # is then legalized into that lane's channel, never into the next row's, whose wire would cross a tile.
+  set each_channel [expr {[info exists channel_fences] && $channel_fences eq "each"}]
+  if {!$each_channel} {
+    set channels [odb::dbRegion_create $block channels]
+    $channels setRegionType EXCLUSIVE
+  }
   for {set row 0} {$row < $tile_rows} {incr row} {
     set bottom [expr {[dict get $row_y $row] + $tile_height}]
     set top [expr {$row == 0 ? $core_y + $core_height : [dict get $row_y [expr {$row - 1}]]}]
     dict set channel_band $row [list $bottom $top]
-    odb::dbBox_create $channels [dbu $core_x] [dbu $bottom] [dbu $spine_west] [dbu $top]
-    odb::dbBox_create $channels [dbu $spine_east] [dbu $bottom] [dbu [expr {$core_x + $core_width}]] [dbu $top]
+    set west_box [list [dbu $core_x] [dbu $bottom] [dbu $spine_west] [dbu $top]]
+    set east_box [list [dbu $spine_east] [dbu $bottom] [dbu [expr {$core_x + $core_width}]] [dbu $top]]
+    if {$each_channel} {
+      foreach side {west east} box [list $west_box $east_box] {
+        set channel [odb::dbRegion_create $block channel_${row}_$side]
+        $channel setRegionType EXCLUSIVE
+        odb::dbBox_create $channel {*}$box
+        odb::dbGroup_create $channel channel_repeaters_${row}_$side
+      }
+    } else {
+      odb::dbBox_create $channels {*}$west_box
+      odb::dbBox_create $channels {*}$east_box
+    }
   }
-  odb::dbGroup_create $channels channel_repeaters
+  if {!$each_channel} {
+    odb::dbGroup_create $channels channel_repeaters
+  }
 
   # pins: each row's eq_* and dm_* lanes at its channel mouths, clock, reset and scan south at the spine
   set eq_data [port_bits eq_data]

@@ -19,11 +19,14 @@ proc space_channel_wires {} {
     create_ndr -name channel_wires -spacing $::channel_wire_spacing
   }
   set nets {}
-  foreach inst [[$block findGroup channel_repeaters] getInsts] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
-      dict set nets [$net getName] 1
+  foreach group [$block getGroups] {
+    if {![string match {channel_repeaters*} [$group getName]]} continue
+    foreach inst [$group getInsts] {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+        dict set nets [$net getName] 1
+      }
     }
   }
   foreach net [dict keys $nets] {
@@ -32,6 +35,21 @@ proc space_channel_wires {} {
   puts "channel wires: [dict size $nets] nets spaced $::channel_wire_spacing"
 }
 space_channel_wires
+
+# no top signal wire over a tile on the layers in tile_signal_blockage
+# A stream wire to a register a row or two down the spine otherwise takes M7 over the tile beside its channel.
+if {[info exists tile_signal_blockage] && $design eq "cpr_top"} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "cpr_tile"} continue
+    set box [$inst getBBox]
+    foreach layer_name $tile_signal_blockage {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+  }
+  puts "tiles: signal routing blocked on $tile_signal_blockage"
+}
 
 # A route with overflow stops the stage, so detailed routing starts only from a clean one.
 global_route -verbose -congestion_report_file $out/reports/6_grt.congestion.rpt

@@ -10,12 +10,32 @@ run_hook place
 buffer_ports
 
 # the port buffers of the eq_* and dm_* lanes join the channels' fence, next to their pins
+# With a fence for each channel, a port's fence is the one on its side whose rows hold its pin.
+proc channel_group {block port} {
+  set group [$block findGroup channel_repeaters]
+  if {$group ne "NULL"} {
+    return $group
+  }
+  set side [expr {[string match {eq_*} [$port getName]] ? "west" : "east"}]
+  set pin [$port getBBox]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach region [$block getRegions] {
+    if {![string match "channel_*_$side" [$region getName]]} continue
+    foreach box [$region getBoundaries] {
+      if {$y >= [$box yMin] && $y <= [$box yMax]} {
+        return [$block findGroup "channel_repeaters_[lindex [split [$region getName] _] 1]_$side"]
+      }
+    }
+  }
+  error "no channel on the $side side holds the pin of [$port getName]"
+}
+
 if {$design eq "cpr_top"} {
   set block [ord::get_db_block]
-  set group [$block findGroup channel_repeaters]
   set members 0
   foreach port [$block getBTerms] {
     if {![string match {eq_*} [$port getName]] && ![string match {dm_*} [$port getName]]} continue
+    set group [channel_group $block $port]
     foreach iterm [[$port getNet] getITerms] {
       $group addInst [$iterm getInst]
       incr members
