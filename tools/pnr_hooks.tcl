@@ -17,15 +17,6 @@ proc hook_constraints {} {
   if {[info exists ::crosstalk_buffers] && !$::crosstalk_buffers} {
     set_signoff_parts -noise_cures 0
   }
-  repair_for_area
-}
-
-# A level with slack_for_area set has its setup repair and timed placement give slack beyond the target back for
-# area and power.
-proc repair_for_area {} {
-  if {[info exists ::slack_for_area] && $::slack_for_area} {
-    set_opt_config -spend_slack 1
-  }
 }
 
 # The views are timed as sign-off times the level, without the crosstalk term that its layout was repaired with.
