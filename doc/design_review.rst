@@ -675,3 +675,103 @@ because the term moves no clock arrival.
        the block); the top's own power falls by 0.42 mW.
      - sign-off ``power``: 217.84 mW, over by 0.99 mW and listed
        (signoff/pending block-power-2.1)
+
+Speed grade review
+------------------
+
+The plan of the 1.125 GHz speed grade (specification, "Speed grade at
+1.125 GHz") was read by a reviewer who had only the requirements, the
+specification with that plan and the interface specification, after the
+analysis of release 2.1 at 888 ps and before release 3.0's sign-off. The
+reviewer worked the cases below from the documents' figures. Cases that
+held: the period and port delays round as stated (888.9 ps to 888 ps, 40%
+is 355.2 ps, 50% is 444 ps), the delay line's read reaches a tile pin at
+about 300 ps against 533 ps, hold does not depend on the period, and scan
+shift at 100 MHz has over 9 ns for each path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan gave the tile 355 ps of each crossing, but with 28 ps of
+       setup uncertainty a crossing has 860 ps, so 533 ps at the top
+       leaves 327 ps in the tile.
+     - medium
+     - The specification now states 327 ps. The constraints were
+       already right: each level's check takes the uncertainty inside
+       its own side.
+     - sign-off ``slack`` of ``cpr_tile_fast`` and ``cpr_top_fast``, and
+       the flat check, which times each crossing whole
+   * - S2
+     - The plan's list of the crosstalk check's levels named the tile,
+       the top and flat only, and release 2.1's merged reading (+8.8 ps
+       at 941 ps, so -44.2 ps at 888 ps) was its thinnest.
+     - high
+     - The check also times the merged layout, in both modes, setup and
+       hold, with and without the term, with a bar of 0 ps. The
+       specification now says so for release 3.0.
+     - merged level of ``check-crosstalk`` on release 3.0
+       (runs/fast/check-crosstalk.txt)
+   * - S3
+     - The plan's flat figure at 888 ps (-11.6 ps) was more than 53 ps
+       under the crosstalk table's flat +49.3 ps for release 2.1.
+     - low
+     - The two are different checks: -11.6 ps is the flat check's
+       (release 2.1: +41.4 ps), and +49.3 ps the crosstalk check's flat
+       session without the term. The specification names the check.
+     - runs/fast-analysis.rst
+   * - S4
+     - Nothing held the top's check of the tile's minimum period, which
+       fails by 8.5 ps on release 2.1's tile at 888 ps although the tile
+       alone passes.
+     - medium
+     - The tile is laid out at 888 ps and its views written from that
+       layout, so their minimum period follows its own paths; the top's
+       sign-off checks it as one of its slack items.
+     - sign-off ``slack`` of ``cpr_top_fast`` (``min_period`` items)
+   * - S5
+     - The requirements give 376 ps and 470 ps of port delay, and the
+       plan scales them to 355 ps and 444 ps; a neighbour that keeps the
+       old figures at 1.125 GHz leaves the block 21 ps and 26 ps less.
+     - high
+     - None in the block: the speed grade's limits state 355 ps and
+       444 ps, the shares that the 1.0625 GHz part gives its neighbours.
+       The integration notes give the ports' slack, so the chip can see
+       what a neighbour's larger share would leave.
+     - integration notes, "Release 3.0"
+   * - S6
+     - The spine had 29 um2 left under its 53% ceiling, and the repair
+       at 888 ps would need more.
+     - medium
+     - Measured on every run (runs/fast-closure.rst). The top's repair
+       already swaps thresholds (SLVT 26.4% against 20.5%), and the
+       spine still reads 53.9%; the miss is listed.
+     - ``check-floorplan`` on release 3.0's final top
+   * - S7
+     - Scaled with the clock, the drop from a bump to a delay-line file
+       would be 14.4 mV against the top's 14 mV.
+     - medium
+     - The drop is measured again at 1.125 GHz, by sign-off at the
+       tiles' single nodes and by the own analysis with each tile's
+       current spread.
+     - sign-off ``ir`` of ``cpr_top_fast``, ``check-ir-spread``
+   * - S8
+     - The unwrap loop's margin was said to come from synthesis and from
+       repair under the term, but release 2.1's figure already includes
+       the repair, and no margin was asked for.
+     - medium
+     - The bar stays the specification's: at least 0 with and without
+       the term. The loop is measured at the top, flat and merged.
+     - ``check-unwrap``, unwrap line of ``check-crosstalk``
+   * - S9
+     - The interface specification gave ``clk`` as 1.0625 GHz only and
+       did not list release 3.0 among the releases with ``pilot_slip``.
+     - low
+     - Both fixed.
+     - interface specification, ports and ``STATUS``

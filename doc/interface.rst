@@ -19,7 +19,7 @@ bits [2n+1:2n].
 ===================  ===  =====  ==========================================================
 Port                 Dir  Width  Function
 ===================  ===  =====  ==========================================================
-``clk``              in   1      clock, 1.0625 GHz
+``clk``              in   1      clock, 1.0625 GHz (1.125 GHz in release 3.0)
 ``rst_n``            in   1      synchronous reset, active low
 ``eq_valid``         in   1      ``eq_data`` holds 16 symbols
 ``eq_frame_start``   in   1      first block of a frame, read only with ``eq_valid``
@@ -128,8 +128,8 @@ Bit 2, ``pilot_slip``, is set by a block whose pilot corrected the unwrap by
 a quarter turn or more. That is a valid block whose update of U uses its
 pilot (``pilot_enable`` was 1 as the block entered, the block holds a pilot
 and U is updated in its slot) and whose anchored U differs from the U that
-the same update without the pilot would have given. Releases 1.3, 2.0
-and 2.1 have the bit. Releases up to 1.2 read 0 there and ignore writes to it.
+the same update without the pilot would have given. Releases 1.3, 2.0,
+2.1 and 3.0 have the bit. Releases up to 1.2 read 0 there and ignore writes to it.
 
 Unlike the other registers, ``pilot_slip`` follows the pipeline rather than
 slot order. For a block presented in cycle s:

@@ -222,7 +222,7 @@ $(XTALK)/%.txt: flow/check_crosstalk.tcl flow/open_drivers.tcl
 	  $(call crosstalk_command,flow/check_crosstalk.tcl,$(XTALK)/$*.log)
 
 check-crosstalk: $(TILE_NETLIST) $(TOP_NETLIST) $(TIMING_SDCS) $(XTALK_SEQ_LIBS) flow/check_crosstalk.py
-	rm -rf $(XTALK) && mkdir -p $(XTALK)
+	rm -rf $(XTALK) && mkdir -p $(XTALK) $(REPORTS)
 	$(MAKE) --no-print-directory -j $(XTALK_JOBS) $(XTALK_SUMMARIES)
 	python3 flow/check_crosstalk.py --folder $(XTALK) --modes $(XTALK_MODES) --levels $(XTALK_LEVELS) \
 	  --merge-report $(XTALK)/merged.txt \

@@ -50,3 +50,14 @@ xtalk-tile-5,cpr_tile,8_final (recovery in the routed repair's first round; no c
 xtalk-tile-6,cpr_tile,8_final (repair stopped 8 ps short; 18.465 mW),32.0,0.0,10.7,0,0,3607.9,27739
 xtalk-tile-7,cpr_tile,8_final (double spacing on 478 nets over 40 um; 18.417 mW),10.7,0.0,10.3,0,0,3603.9,27667
 xtalk-tile-8,cpr_tile,8_final (crosstalk term only from global routing on),24.2,0.0,10.2,0,0,3626.6,27705
+fast-1,cpr_tile,8_final (release 2.1's netlist at 888 ps; SLVT 35.3%),10.8,0.0,11.2,0,,3702.1,28746
+fast-1,cpr_top,8_final (release 2.1's netlist; one fence a channel; 4 stream wires over tiles),0.5,0.0,4.4,0,,4192.0,30559
+fast-2,cpr_tile,8_final (synthesized at 888 ps; core kept; 58.5%),21.8,0.0,10.5,0,,3671.3,28243
+fast-2,cpr_top,8_final (synthesized at 888 ps; M7 closed over tiles; spine 53.9%),2.4,0.0,4.2,0,,4175.6,29697
+fast-3,cpr_tile,8_final (small cones rebuilt and slack to area; 58.2%; SLVT 33.6%),18.9,0.0,10.9,0,,3651.2,28043
+fast-3,cpr_top,8_final (small cones rebuilt; spine 54.1%),2.7,0.0,4.3,0,,4203.9,29787
+fast-4,cpr_top,8_final (slack to area, fast-3 tile; spine 54.4%),1.5,0.0,4.1,0,,4226.7,29819
+fast-x,cpr_tile,8_final (slack to area alone; 58.1%; SLVT 30.2%),17.6,0.0,10.4,0,,3645.2,28043
+fast-5,cpr_top,8_final (fast-2 settings, fast-x tile; spine 54.8%),-2.2,-4.4,4.0,0,,4249.3,30657
+fast-6,cpr_tile,8_final (fast-2 again; the same figures),21.8,0.0,10.5,0,,3671.3,28243
+fast-6,cpr_top,8_final (fast-2 again),2.4,0.0,4.2,0,,4175.6,29697
