@@ -5,9 +5,3 @@ source [file join [file dirname [info script]] cpr_tile_narrow.tcl]
 # floorplan: release 2.1's core, so that the tile's outline and pins stay as they are
 # The netlist synthesized at 888 ps is 0.7% larger than release 2.1's, which would otherwise move the outline.
 set core_size {159.192 39.420}
-
-# repair: slack beyond the target goes back to area
-# Run fast-2 closed with +21.8 ps under the crosstalk term but read 58.5% of the core, over the window. Rebuilding
-# only small cones of logic as well (fast-3) read 58.2% with SLVT up from 31.1% to 33.6%; this alone read 58.1% and
-# 30.2% (fast-x).
-set slack_for_area 1
