@@ -315,14 +315,15 @@ runs/cpr_top-route.png: $(TOP)/8_final.odb $(SCRIPTS)/picture.tcl
 
 # the figure tables of the integration notes, from the reports of the final databases' sign-off run named RUN
 # EARLIER names the tag of an earlier release, whose rows stay beside the new ones
-# FIGURES_TOP, FIGURES_TILE, FIGURES_VIEWS and FIGURES_VIEW_CHECK name the sign-off runs, views and view check (the
-# derivative top's and its tile's for release 2.1)
+# EARLIER may also be a commit, since a clone may come without tags.
+# FIGURES_TOP, FIGURES_TILE, FIGURES_VIEWS and FIGURES_VIEW_CHECK name the sign-off runs, views and view check
+# (release 3.0's)
 EARLIER_FIGURES = build/figures/$(EARLIER)
-FIGURES_TOP ?= cpr_top_narrow
-FIGURES_TILE ?= cpr_tile_narrow
-FIGURES_VIEWS ?= $(NARROW)/views
-FIGURES_VIEW_CHECK ?= $(NARROW)/handoff/view-check.txt
-FIGURES_SPREAD ?= runs/narrow/check-ir-spread.txt
+FIGURES_TOP ?= cpr_top_fast
+FIGURES_TILE ?= cpr_tile_fast
+FIGURES_VIEWS ?= build/fast/views
+FIGURES_VIEW_CHECK ?= build/fast/handoff/view-check.txt
+FIGURES_SPREAD ?= runs/fast/check-ir-spread.txt
 integration-figures: flow/integration_figures.py
 	@test -n "$(RUN)" || { echo "integration-figures: name the run with RUN=NAME"; exit 1; }
 	$(if $(EARLIER),mkdir -p $(EARLIER_FIGURES) && for name in stream clock power; do \

@@ -61,3 +61,4 @@ fast-x,cpr_tile,8_final (slack to area alone; 58.1%; SLVT 30.2%),17.6,0.0,10.4,0
 fast-5,cpr_top,8_final (fast-2 settings, fast-x tile; spine 54.8%),-2.2,-4.4,4.0,0,,4249.3,30657
 fast-6,cpr_tile,8_final (fast-2 again; the same figures),21.8,0.0,10.5,0,,3671.3,28243
 fast-6,cpr_top,8_final (fast-2 again),2.4,0.0,4.2,0,,4175.6,29697
+fast-7,cpr_top,8_final (setup repair by thresholds and sizes only: no rebuilt logic and no cell moves),-35.9,-1444.6,2.4,0,,4127.8,29535
