@@ -3,7 +3,8 @@ Archivolt-CPR integration
 
 Archivolt-CPR is the carrier phase recovery block of one subcarrier on one
 polarization, and the chip carries eight instances. Each is an ASAP7 hard
-macro (``cpr_top``) clocked at 1.0625 GHz (941 ps). It takes 16 equalized
+macro (``cpr_top``) in one of two speed grades: release 3.0 at 1.125 GHz
+(888 ps) and release 2.1 at 1.0625 GHz (941 ps). It takes 16 equalized
 symbols a cycle on its west edge and returns them derotated on its east
 edge 20 cycles later. Inside, eight tiles (``cpr_tile``) stand in two
 columns beside a north-south spine that holds the shared logic and six
@@ -14,18 +15,16 @@ specification.
 Every figure below names the run that produced it, and every table of
 figures is written by ``flow/integration_figures.py`` (``make
 integration-figures``) from the reports of the final databases, so a new
-layout renews them. Release 2.1 is release 2.0's macro, release 1.3's
-function on the narrower outline, with its crosstalk analysed and met at
-both levels: the tile and the top are laid out again with the repair timed
-with crosstalk (see "Crosstalk" and "Release 2.1"). It is a drop-in for
-release 2.0: the same outline and pins. ``clean-signoff-2.1`` is its build
-and sign-off (runs/release-2.1.rst). Each row of release 2.1 is followed by
-the same row of release 2.0 (``clean-signoff-2.0``), taken from that
-release's tag (``make integration-figures RUN=clean-signoff-2.1
-EARLIER=release-2.0``). The block is not signed off: the sign-off's drop
-analysis reads over 2% at the tiles' single nodes, and the block's power on
-the released workload is 0.99 mW over release 1.3's (see "Power" and "Open
-items").
+layout renews them. Release 3.0 is release 2.1's function, outline and
+pins closed at 888 ps (see "Release 3.0"). ``clean-signoff-3.0`` is its
+build and sign-off (runs/release-3.0.rst). Each row of release 3.0 is
+followed by the same row of release 2.1 (``clean-signoff-2.1``), taken from
+that release's commit (``make integration-figures RUN=clean-signoff-3.0
+EARLIER=0717ef0``). Release 2.1 stays the part for 1.0625 GHz, and what
+this document says of its figures is in runs/release-2.1.rst and in this
+document at commit 0717ef0. The block is not signed off: the sign-off's
+drop analysis reads over 2% at the tiles' single nodes (see "Power" and
+"Open items").
 
 Outline and orientation
 -----------------------
@@ -76,17 +75,19 @@ registers, so they hold for a chip clock that reaches those registers
 together with the equalizer's and the demapper's (see "Clock").
 
 ===========  ======================================================  =============
-Ports        Budget at SS                                            Load or drive
+Ports        Budget at SS (release 3.0; release 2.1 in brackets)     Load or drive
 ===========  ======================================================  =============
-``eq_*``     data may arrive up to 376 ps after the clock at the     BUFx4 drive
-             registers, and must not change before it (0 ps)
-``dm_*``     470 ps for the wire across the east channel and the     10 fF a pin
-             demapper's input, counted from the clock at the
-             registers; the data changes no earlier than that clock
+``eq_*``     data may arrive up to 355 ps (376 ps) after the clock   BUFx4 drive
+             at the registers, and must not change before it (0 ps)
+``dm_*``     444 ps (470 ps) for the wire across the east channel    10 fF a pin
+             and the demapper's input, counted from the clock at
+             the registers; the data changes no earlier than that
+             clock
 ===========  ======================================================  =============
 
-The 470 ps are the chip's share of a period of 941 ps, after 28 ps of
-setup uncertainty. The block uses the rest. A chip timing run that uses the
+The 444 ps are the chip's share of a period of 888 ps, 50% as at 1.0625
+GHz, and the 355 ps the equalizer's 40%. The block uses the rest, less 28
+ps of setup uncertainty. A chip timing run that uses the
 Liberty view sees the interface at the ``clk`` pin instead. The worst
 figures over all ``eq_`` and ``dm_`` pins, with a sharp edge at every pin
 and 10 fF on each ``dm_`` pin, are these, from the top's own timing. The
@@ -178,9 +179,9 @@ demapper's registers, and the block's registers together with them. The
 view's clock-tree arcs give the chip's tree builder these delays. The
 figures hold for a sharp edge at the pin. The port budgets in the hand-off
 SDC count from one register near that mean,
-``u_feed.read_upper[124]$_DFF_P_`` on the final database of
-``clean-signoff-2.1``, named in each ``set_input_delay`` and
-``set_output_delay``.
+``u_output_stage.dm_data[122]$_SDFF_PP0_`` on the final database of
+``clean-signoff-3.0`` (release 2.1: ``u_feed.read_upper[124]$_DFF_P_``),
+named in each ``set_input_delay`` and ``set_output_delay``.
 
 Reset
 -----
@@ -188,7 +189,8 @@ Reset
 ``rst_n`` is synchronous and active low, sampled on every rising edge, and
 registered once inside with a copy for each tile row. The block has no
 synchronizer on it, so the chip must drive it from a register on ``clk``,
-within the same budget as the ``eq_`` pins (376 ps). A reset flushes the
+within the same budget as the ``eq_`` pins (355 ps; 376 ps in release
+2.1). A reset flushes the
 pipeline: every valid, packet and response bit, the base and pilot
 counters, the decided phase and the window sums are cleared, the lane
 positions return to a frame start and the registers to their defaults. The tables (SRAMs) keep
@@ -214,20 +216,21 @@ gives each chain's output as measured.
 Chains                                                    Flops (top + tile)     Output
 ========================================================  =====================  ========
 0, 8                                                      1,409 (315 + 1,094)    inverted
-4 to 7, 15                                                1,410 (316 + 1,094)    inverted
-1 to 3, 9 to 14                                           1,410 (316 + 1,094)    true
+4, 5, 7, 11                                               1,410 (316 + 1,094)    inverted
+1 to 3, 6, 9, 10, 12 to 15                                1,410 (316 + 1,094)    true
 ========================================================  =====================  ========
 
 The lengths and outputs were measured by a shift through every chain of
-release 2.1's final gate netlist (runs/narrow/check-scan-cpr_top.txt),
+release 3.0's final gate netlist (runs/fast/check-scan-cpr_top.txt),
 which also counts the inverters on each chain's path: an odd number on
-chains 4 to 7 and 15, an even number on every other. The chains' order
-follows the same rules as release 2.0's, but repair put its inverters
-elsewhere, so the outputs differ from release 2.0's. The hand-off's
+chains 0, 4, 5, 7, 8 and 11, an even number on every other. The chains'
+order follows the same rules as release 2.1's, but repair put its
+inverters elsewhere, so the outputs differ from release 2.1's (there
+chains 0, 4 to 8 and 15 inverted). The hand-off's
 ``scan_chains.txt`` gives the order of every chain. Shift runs at up to
 100 MHz with ``scan_en`` at 1, which also opens every clock gate.
 ``scan_in`` and ``scan_out`` have 200 ps budgets, and ``scan_en`` has
-376 ps. In functional use ``scan_en`` must be held at 0: the functional
+355 ps (376 ps in release 2.1). In functional use ``scan_en`` must be held at 0: the functional
 constraints set it so, and the equivalence proofs of the netlists assume
 it.
 
@@ -243,8 +246,9 @@ estimate. Their layouts are empty in the GDS (see "Open items").
 Views and corners
 -----------------
 
-``make handoff`` writes the hand-off into build/narrow/handoff/, one folder for
-each level, with a manifest of every file's size, SHA-256 and commit.
+``make handoff`` writes release 3.0's hand-off into build/fast/handoff/, one
+folder for each level, with a manifest of every file's size, SHA-256 and
+commit (``make handoff-2.1``: release 2.1's, in build/narrow/handoff/).
 
 ==============================  =====================================================================
 File                            Content
@@ -264,7 +268,7 @@ File                            Content
 
 The corners are those of the ASAP7 libraries: SS at 0.63 V and 100 C, TT
 at 0.70 V and 25 C, FF at 0.77 V and 0 C. Sign-off timed the block in
-``func`` and ``shift`` at all three (``clean-signoff-2.1``).
+``func`` and ``shift`` at all three (``clean-signoff-3.0``).
 
 Spare cells
 -----------
@@ -421,6 +425,41 @@ What changes for the chip against release 2.0:
   use 0.42 mW less (see "Power").
 * The spare lists are new (``cpr_tile_spares.tsv``, ``cpr_top_spares.tsv``),
   with the same clusters.
+
+Release 3.0: the 1.125 GHz speed grade
+--------------------------------------
+
+Release 3.0 has release 2.1's function, register map, latency, memories,
+outline, pins, floorplan and grid, and closes at 1.125 GHz. What changes
+for the chip:
+
+* The clock is 888 ps (1.125 GHz rounded down to whole picoseconds, as 941
+  ps was), with the same 28 ps of setup and 8 ps of hold uncertainty and
+  the same 5% derates. Scan shift stays at 100 MHz.
+* The equalizer's data may arrive up to 355 ps after the clock at the
+  block's registers, and the demapper gets 444 ps, the same 40% and 50%
+  of the period as at 1.0625 GHz (see "Stream interfaces"). A neighbour
+  that keeps release 2.1's 376 ps and 470 ps at the faster clock leaves
+  the block 21 ps and 26 ps less than it was closed for. ``rst_n`` and
+  ``scan_en`` get 355 ps.
+* The Liberty views are new, written from release 3.0's layout at each
+  corner, and match the top's own timing (view check 0.0 ps on setup and
+  hold, 0.1 ps on clock-to-output). The stream figures above are release
+  3.0's, each followed by release 2.1's. A chip that timed release 2.1 must
+  time release 3.0 again with its own views.
+* The LEF's outline and pins are release 2.1's exactly (``make
+  fast-drop-in``, runs/fast/check-drop-in-pins.txt), and M7 keeps every
+  third track free. The top's M7 wires all run in the spine: each channel
+  is a fence of its own and M7 over the tiles carries no top wire.
+* Both levels are synthesized again for 888 ps and laid out again, so
+  every netlist, GDS, SDC, Liberty, SPEF and spare list is new.
+* The block's power on the released workload at 1.125 GHz is 232.33 mW
+  (release 2.1: 217.84 mW at 941 ps, 230.6 mW scaled to 888 ps), each
+  tile 19.86 mW (18.50 mW) and the SRAMs 31.5 mW by their views, to which
+  the analysis adds 3 mW each. The drop follows it (see "Power").
+* Release 2.1 remains the part for 1.0625 GHz. Both releases build from the
+  same checkout: ``make fast`` and ``make handoff`` give release 3.0,
+  ``make narrow`` and ``make handoff-2.1`` release 2.1.
 
 Open items
 ----------

@@ -11,6 +11,18 @@ cpr_tile,setup_slack_ns,0.026308
 cpr_tile,synth_cells,24457
 cpr_tile,timed_endpoints,9274
 cpr_tile,wire_length_um,115942
+cpr_tile_fast,cell_area_um2,3649.88
+cpr_tile_fast,core_area_um2,6275.35
+cpr_tile_fast,die_area_um2,6426.05
+cpr_tile_fast,excepted_endpoints,0
+cpr_tile_fast,exceptions,2
+cpr_tile_fast,hold_slack_ns,0.010949
+cpr_tile_fast,period_ns,0.888
+cpr_tile_fast,power_mw,19.8592
+cpr_tile_fast,setup_slack_ns,0.059139
+cpr_tile_fast,synth_cells,24513
+cpr_tile_fast,timed_endpoints,9274
+cpr_tile_fast,wire_length_um,116640
 cpr_tile_narrow,cell_area_um2,3587.57
 cpr_tile_narrow,core_area_um2,6275.35
 cpr_tile_narrow,die_area_um2,6426.05
@@ -40,6 +52,23 @@ cpr_top,setup_slack_ns,0.026903
 cpr_top,synth_cells,21619
 cpr_top,timed_endpoints,23062
 cpr_top,wire_length_um,387071
+cpr_top_fast,bench_cycles,1554
+cpr_top_fast,bench_latency_cycles,20
+cpr_top_fast,bench_steady_end_ns,1375.51
+cpr_top_fast,bench_steady_start_ns,44.4
+cpr_top_fast,bench_symbols_per_cycle,16
+cpr_top_fast,cell_area_um2,4080.13
+cpr_top_fast,core_area_um2,70214.8
+cpr_top_fast,die_area_um2,70826.4
+cpr_top_fast,excepted_endpoints,0
+cpr_top_fast,exceptions,2
+cpr_top_fast,hold_slack_ns,0.006149
+cpr_top_fast,period_ns,0.888
+cpr_top_fast,power_mw,232.328
+cpr_top_fast,setup_slack_ns,0.057185
+cpr_top_fast,synth_cells,21644
+cpr_top_fast,timed_endpoints,23078
+cpr_top_fast,wire_length_um,390563
 cpr_top_narrow,bench_cycles,1554
 cpr_top_narrow,bench_latency_cycles,20
 cpr_top_narrow,bench_steady_end_ns,1457.61
