@@ -716,7 +716,8 @@ shift at 100 MHz has over 9 ns for each path.
      - The check also times the merged layout, in both modes, setup and
        hold, with and without the term, with a bar of 0 ps. The
        specification now says so for release 3.0.
-     - merged level of ``check-crosstalk`` on release 3.0
+     - merged level of ``check-crosstalk`` on release 3.0: +5.2 ps
+       setup at SS and +4.8 ps hold at FF with the term
        (runs/fast/check-crosstalk.txt)
    * - S3
      - The plan's flat figure at 888 ps (-11.6 ps) was more than 53 ps
@@ -734,7 +735,8 @@ shift at 100 MHz has over 9 ns for each path.
      - The tile is laid out at 888 ps and its views written from that
        layout, so their minimum period follows its own paths; the top's
        sign-off checks it as one of its slack items.
-     - sign-off ``slack`` of ``cpr_top_fast`` (``min_period`` items)
+     - sign-off ``slack`` of ``cpr_top_fast``: 36 of 36 items pass,
+       the tiles' minimum period among them (run fast-6)
    * - S5
      - The requirements give 376 ps and 470 ps of port delay, and the
        plan scales them to 355 ps and 444 ps; a neighbour that keeps the
@@ -760,7 +762,10 @@ shift at 100 MHz has over 9 ns for each path.
      - The drop is measured again at 1.125 GHz, by sign-off at the
        tiles' single nodes and by the own analysis with each tile's
        current spread.
-     - sign-off ``ir`` of ``cpr_top_fast``, ``check-ir-spread``
+     - sign-off ``ir`` of ``cpr_top_fast`` (2.88% and 2.39% at the
+       tiles' single nodes, listed as tool rows; every other pin at
+       most 1.54%), ``check-ir-spread`` (1.54% and 1.23%, 1.03% and
+       1.46% with the rails swapped) at 232.33 mW
    * - S8
      - The unwrap loop's margin was said to come from synthesis and from
        repair under the term, but release 2.1's figure already includes
@@ -768,7 +773,9 @@ shift at 100 MHz has over 9 ns for each path.
      - medium
      - The bar stays the specification's: at least 0 with and without
        the term. The loop is measured at the top, flat and merged.
-     - ``check-unwrap``, unwrap line of ``check-crosstalk``
+     - ``check-unwrap`` (+169.9 ps), unwrap line of ``check-crosstalk``
+       (+145.2 ps with the term, +173.9 ps without; over 40 ps flat and
+       merged)
    * - S9
      - The interface specification gave ``clk`` as 1.0625 GHz only and
        did not list release 3.0 among the releases with ``pilot_slip``.

@@ -351,40 +351,42 @@ the top with the tile's views, flat with both netlists and on the merged
 layout, extracted in one piece with the tiles' wires in place, in ``func``
 and ``shift``, with the specification's uncertainty and derates, on
 sign-off's parasitics. Without the crosstalk term the same sessions give
-sign-off's slack within 2.2 ps. Release 2.1 (run clean-signoff-2.1):
+sign-off's slack within 2.2 ps. Release 3.0 at 888 ps (run fast-6, the
+databases of ``clean-signoff-3.0``) and release 2.1 at 941 ps (run
+clean-signoff-2.1):
 
-========  ========================  ========================
-Level     Setup at SS with / w/o    Hold at FF with / w/o
-          crosstalk (ps)            crosstalk (ps)
-========  ========================  ========================
-Tile      +27.6 / +53.0             +11.0 / +11.4
-Top       +25.1 / +73.9             +3.3 / +8.4
-Flat      +18.1 / +49.3             +3.3 / +8.4
-Merged    +8.8 / +41.3              +4.2 / +9.9
-========  ========================  ========================
+========  ========================  ========================  ========================  ========================
+Level     3.0 setup at SS with /    3.0 hold at FF with /     2.1 setup at SS with /    2.1 hold at FF with /
+          w/o crosstalk (ps)        w/o crosstalk (ps)        w/o crosstalk (ps)        w/o crosstalk (ps)
+========  ========================  ========================  ========================  ========================
+Tile      +30.1 / +57.1             +10.5 / +10.9             +27.6 / +53.0             +11.0 / +11.4
+Top       +10.6 / +56.4             +2.2 / +6.1               +25.1 / +73.9             +3.3 / +8.4
+Flat      +6.1 / +55.3              +2.2 / +6.1               +18.1 / +49.3             +3.3 / +8.4
+Merged    +5.2 / +50.3              +4.8 / +6.7               +8.8 / +41.3              +4.2 / +9.9
+========  ========================  ========================  ========================  ========================
 
 What the chip needs to know:
 
 * The Liberty views are timed without crosstalk, as sign-off times each
   level. The block meets its port budgets with it: at SS every ``eq_`` and
-  ``dm_`` endpoint keeps over 40 ps of setup against the 376 ps and 470 ps
-  budgets with crosstalk, and at FF the tightest stream port keeps +3.3 ps
-  of hold (``eq_data[158]``). Time the ports to the SDC's budgets, not to
-  the Liberty arcs alone, where the chip's own wires couple to them.
+  ``dm_`` endpoint keeps over 40 ps of setup against the 355 ps and 444 ps
+  budgets with crosstalk (release 2.1: 376 ps and 470 ps), and at FF the
+  tightest stream port keeps +2.2 ps of hold (``eq_data[30]``; release
+  2.1: +3.3 ps). Time the ports to the SDC's budgets, not to the Liberty
+  arcs alone, where the chip's own wires couple to them.
 * The channels' stream wires between the port buffers and the spine route
   at twice the usual spacing on M2 to M7.
 * The term moves no clock arrival inside the block, and the port reference
   register stays where the SDC names it.
-* The top's M7 wiring (1,834 nets, 23.5 mm in all, the longest 144 um)
-  runs in the spine, but for three ``eq_`` wires (to ``u_input_stage.data``
-  bits 78, 183 and 185) that cross ``u_tile_2`` or ``u_tile_4`` for 40 um,
-  because their repair buffers stand in the next channel up. The merged
-  level extracts their coupling to the tiles' wires. Every used M7 track
-  has a free track beside it. A chip wire on such a free track couples to
-  the block's M7 wire over their common length, and the block's analysis
-  assumes those tracks empty. The chip's crosstalk analysis should include
-  its own wires there, or keep them off the free tracks over the spine and
-  beside those three wires.
+* Release 3.0's top M7 wiring (1,668 nets, 21.5 mm in all, the longest
+  140 um) runs in the spine only: M7 over the tiles carries no top wire.
+  In release 2.1 three ``eq_`` wires (to ``u_input_stage.data`` bits 78,
+  183 and 185) crossed ``u_tile_2`` or ``u_tile_4`` for 40 um. Every used
+  M7 track has a free track beside it. A chip wire on such a free track
+  couples to the block's M7 wire over their common length, and the block's
+  analysis assumes those tracks empty. The chip's crosstalk analysis should
+  include its own wires there, or keep them off the free tracks over the
+  spine.
 
 Release 2.1: crosstalk closed
 -----------------------------
@@ -469,9 +471,13 @@ Open items
   reads under 2% (see "Power").
 * The chip's wires on the free M7 tracks beside the block's M7 wires are
   in no crosstalk analysis of the block (see "Crosstalk").
-* The block's power on the released workload, 217.84 mW, is 0.99 mW over
-  release 1.3's 216.85 mW: the tiles' crosstalk repair adds 4.10 mW
-  (runs/crosstalk.rst).
+* Release 2.1's power on the released workload, 217.84 mW, is 0.99 mW
+  over release 1.3's 216.85 mW: the tiles' crosstalk repair adds 4.10 mW
+  (runs/crosstalk.rst). Release 3.0's 232.33 mW at 1.125 GHz meets its
+  235 mW.
+* Release 3.0's tile and spine are fuller than their windows on release
+  2.1's outline (58.5% and 53.9% of their rows), which changes nothing at
+  the block's boundary (runs/fast-closure.rst).
 * The SRAMs have empty layouts in the GDS and typical-only timing, so the
   GDS is not complete for tape-out, and every figure that rests on the SRAMs
   is an estimate.
