@@ -62,3 +62,7 @@ fast-5,cpr_top,8_final (fast-2 settings, fast-x tile; spine 54.8%),-2.2,-4.4,4.0
 fast-6,cpr_tile,8_final (fast-2 again; the same figures),21.8,0.0,10.5,0,,3671.3,28243
 fast-6,cpr_top,8_final (fast-2 again),2.4,0.0,4.2,0,,4175.6,29697
 fast-7,cpr_top,8_final (setup repair by thresholds and sizes only: no rebuilt logic and no cell moves),-35.9,-1444.6,2.4,0,,4127.8,29535
+clean-signoff-3.0,cpr_tile_fast,8_final and GDS (sign-off PASS; clean clone of 0aaa08d; fast-6's records reproduced),59.1,0.0,10.9,0,0,3671.3,28243
+clean-signoff-3.0,cpr_top_fast,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; own floorplan checks fail on utilization; release 3.0),57.2,0.0,6.1,0,0,4175.6,29697
+rebuild-2.1,cpr_tile_narrow,8_final and GDS (sign-off PASS; release 2.1 rebuilt from 0aaa08d at 4 threads; its recorded figures),53.1,0.0,11.3,0,0,,27674
+rebuild-2.1,cpr_top_narrow,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; 3 stream wires over tiles found by the floorplan check),76.1,0.0,8.3,0,0,,29456
