@@ -137,13 +137,20 @@ What is open
   make's error from the own floorplan checks because of it.
 * The tile's 75 hold buffers against the 40 that release 1.2 asked for a
   tile.
+* Release 2.1, rebuilt from main (runs/rebuild-2.1.rst), keeps the three
+  stream wires over a tile that release 3.0 removed, and its own checks
+  list them.
 
 CI
 --
 
-``.ci/run`` passed from a fresh clone of commit f475e56 with an empty
-HOME in 886 s, while the clean run's sign-off of the top ran beside it: the
-model's self-tests, bench, coverage and mutants at both levels, release
-3.0's tile through placement with its equivalence proof, floorplan check
-and early sign-off, the ECO's bench and early sign-off, and release 3.0's
-top's design check and early sign-off.
+``.ci/run`` passed from a fresh clone of commit a6e43b5 with an empty
+HOME in 915 s, with nothing else running: the model's self-tests, bench,
+coverage and mutants at both levels, release 3.0's tile through placement
+with its equivalence proof, floorplan check and early sign-off, the ECO's
+bench and early sign-off, and release 3.0's top's design check and early
+sign-off. A first try, from a clone of commit 93017fd in a cleared
+environment, failed after 847 s because ``FLOW_HOME`` was unset, so
+synthesis found no Liberty files. Since commit a6e43b5 ``.ci/run`` checks
+for it first and stops at once, which was seen on the same cleared
+environment.
