@@ -30,8 +30,10 @@ for name in $cases; do
   log="$out/$name.log"
   start=$(date +%s.%N)
   poppy sim -f "$out/$bench.f" --top "$bench" --seed 1 --cache "$out/cache_$bench" "+test=$name" +period_ns=0.941 > "$log" 2>&1
+  exit_status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  if [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  # the simulator exits 1 on an $error or a failed assertion, which a run that still ends in BENCH PASS can hide
+  if [ $exit_status -eq 0 ] && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     printf "%-16s pass  %6.1f s\n" "$name" "$seconds"
   else
     printf "%-16s FAIL  %6.1f s  (%s)\n" "$name" "$seconds" "$log"
