@@ -273,10 +273,12 @@ $(TOP_OPEN_LEF): $(TOP_LEF) $(TOP)/final.gds flow/lef_open_tracks.py
 	  --layer M7 --out $@.new --report $(TOP)/views/m7_tracks.txt
 	mv $@.new $@
 
-# release 3.0 hands off the speed grade's tile and top (flow/fast.mk), handoff-2.1 release 2.1's derivative top and
-# its tile (flow/narrow.mk), eco-handoff release 1.3's (eco/slip/eco.mk) and base-handoff release 1.2's
-.PHONY: handoff-2.1
-handoff: fast-handoff
+# release 4.0 hands off release 2.1's tile and the single-port top (flow/sp.mk), handoff-3.0 the speed grade's tile
+# and top (flow/fast.mk), handoff-2.1 release 2.1's derivative top and its tile (flow/narrow.mk), eco-handoff release
+# 1.3's (eco/slip/eco.mk) and base-handoff release 1.2's
+.PHONY: handoff-2.1 handoff-3.0
+handoff: sp-handoff
+handoff-3.0: fast-handoff
 handoff-2.1: narrow-handoff
 
 base-handoff: $(TILE)/final.gds $(TILE_LEF) $(TOP)/final.gds $(TOP_OPEN_LEF) $(HANDOFF_SDCS) $(HANDOFF)/view-check.txt \
@@ -347,6 +349,9 @@ include flow/narrow.mk
 
 # release 3.0, the 1.125 GHz speed grade of release 2.1
 include flow/fast.mk
+
+# release 4.0, release 2.1's block on a memory set of single-port SRAMs
+include flow/sp.mk
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -356,10 +361,19 @@ signoff-top: $(TOP)/final.gds
 	signoff run signoff/cpr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cpr_top
 signoff-slip: eco
 	signoff run signoff/cpr_top_slip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/cpr_top_slip
-# make signoff builds and signs off the newest release, 3.0: its tile and top, with their own checks.
-# Releases 1.2, 1.3 and 2.1 build and sign off from the same checkout under signoff-1.2, signoff-1.3 and signoff-2.1.
-.PHONY: signoff-2.1
+# make signoff builds and signs off the newest release, 4.0: release 2.1's tile and the single-port top, with their
+# own checks. Releases 1.2, 1.3, 2.1 and 3.0 build and sign off from the same checkout under signoff-1.2,
+# signoff-1.3, signoff-2.1 and signoff-3.0.
+.PHONY: signoff-2.1 signoff-3.0
 signoff:
+	@status=0; \
+	$(MAKE) sp || status=1; \
+	$(MAKE) signoff-sp-tile || status=1; \
+	$(MAKE) signoff-sp || status=1; \
+	$(MAKE) sp-own-checks || status=1; \
+	exit $$status
+
+signoff-3.0:
 	@status=0; \
 	$(MAKE) fast || status=1; \
 	$(MAKE) signoff-fast-tile || status=1; \
