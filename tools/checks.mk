@@ -35,3 +35,8 @@ SIM_XPROP := tools/sim_xprop.sh
 # laypnr's drop analysis read 8.75% on the database where sign-off's, in OpenROAD, read 6.38% (run cpr_top-outline),
 # so this one runs in OpenROAD too; run there, the same script read 6.31%.
 IR_TOOL := openroad
+
+# switching activity of a testbench run as SAIF, for the power of a block's macros
+# activity_sim_command: $(1) file list, $(2) top module, $(3) SAIF out, $(4) scope, $(5) log, $(6) plusargs
+activity_sim_command = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 --cache $(dir $(3))cache_$(basename $(notdir $(3))) \
+  $(6) --activity $(3) --activity-scope $(4) > $(5) 2>&1
