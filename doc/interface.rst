@@ -129,7 +129,8 @@ a quarter turn or more. That is a valid block whose update of U uses its
 pilot (``pilot_enable`` was 1 as the block entered, the block holds a pilot
 and U is updated in its slot) and whose anchored U differs from the U that
 the same update without the pilot would have given. Releases 1.3, 2.0,
-2.1 and 3.0 have the bit. Releases up to 1.2 read 0 there and ignore writes to it.
+2.1, 3.0 and 4.0 have the bit. Releases up to 1.2 read 0 there and ignore
+writes to it.
 
 Unlike the other registers, ``pilot_slip`` follows the pipeline rather than
 slot order. For a block presented in cycle s:

@@ -16,7 +16,7 @@ SP_SIGNOFF := build/signoff/cpr_top_sp
 
 SP_TARGETS := sp sp-source sp-flow sp-synth sp-floorplan sp-pdn sp-scan sp-place sp-cts sp-grt sp-route sp-final \
   sp-gds sp-views sp-equiv sp-handoff sp-own-checks sp-pictures sp-records sp-runs sp-check-floorplan \
-  sp-check-floorplan-stage-top sp-sources signoff-sp signoff-sp-tile signoff-sp-release
+  sp-check-floorplan-stage-top sp-sources sp-sram-power signoff-sp signoff-sp-tile signoff-sp-release
 .PHONY: $(SP_TARGETS)
 
 # Every target of the release runs in a make of its own with release 2.1's tile and this memory set's SRAMs.
@@ -56,11 +56,12 @@ $(SP_SOURCE)/.patched: $(ECO_SOURCE)/.patched sp/rtl.patch
 	patch -s -p1 -d $(SP_SOURCE) < sp/rtl.patch
 	touch $@
 
-# the layout scripts and the floorplan check, placing and checking the SRAM pairs
-$(SP_FLOW)/.patched: $(wildcard flow/scripts/*) flow/check_floorplan.py sp/flow.patch
+# the layout scripts and the flow's Python beside them, the floorplan and grid scripts and the floorplan check patched
+# to place, feed and check the SRAM pairs
+$(SP_FLOW)/.patched: $(wildcard flow/scripts/* flow/*.py) sp/flow.patch
 	rm -rf $(SP_FLOW)
 	mkdir -p $(SP_FLOW)
-	cp -r flow/scripts flow/check_floorplan.py $(SP_FLOW)/
+	cp -r flow/scripts flow/*.py $(SP_FLOW)/
 	patch -s -p2 -d $(SP_FLOW) < sp/flow.patch
 	touch $@
 $(SP_SCRIPTS)/%: $(SP_FLOW)/.patched ;
@@ -191,6 +192,23 @@ SP_RUNS := $(notdir $(wildcard tests/cases/*)) $(ECO_SLIP_RUNS)
 sp-runs: | $(SP_SOURCE)/.patched $(ECO)/cases/.generated
 	SIM_SOURCE=$(SP_SOURCE) SIM_OUT=$(SP)/sim_bench tools/sim_bench.sh $(filter-out tile_%,$(SP_RUNS))
 
+# the delay line's macro power from their Liberty views, release 2.1 against release 4.0, on the workload's activity
+# in each release's RTL
+SP_POWER := $(SP)/sram-power
+sp_power_files = $(1)/rtl/cpr_pkg.sv $(1)/rtl/cpr_constants_pkg.sv \
+  $(filter-out %/cpr_pkg.sv %/cpr_constants_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv))) $(sort $(wildcard tb/macros/*.sv)) \
+  $(ECO_SOURCE)/tb/cpr_tb.sv
+sp-sram-power: $(SP_SOURCE)/.patched $(ECO_SOURCE)/.patched flow/sram_power.py | $(ECO)/cases/.generated
+	rm -rf $(SP_POWER) && mkdir -p $(SP_POWER) $(SP_REPORTS)
+	printf '%s\n' $(call sp_power_files,$(ECO_SOURCE)) > $(SP_POWER)/release-2.1.f
+	printf '%s\n' $(call sp_power_files,$(SP_SOURCE)) > $(SP_POWER)/release-4.0.f
+	$(foreach release,2.1 4.0,$(call activity_sim_command,$(SP_POWER)/release-$(release).f,cpr_tb,\
+	  $(SP_POWER)/release-$(release).saif,cpr_tb.dut,$(SP_POWER)/release-$(release).log,+test=workload +period_ns=0.941) \
+	  && tail -n 1 $(SP_POWER)/release-$(release).log | grep -qx "BENCH PASS" &&) true
+	python3 flow/sram_power.py --before $(SP_POWER)/release-2.1.saif --after $(SP_POWER)/release-4.0.saif \
+	  --lib $(LIB_DIR)/fakeregfile_64x64.lib --lib $(LIB_DIR)/fakeram7_128x64.lib --work $(SP_POWER)/power \
+	  > $(SP_REPORTS)/sram-power.txt
+
 # sign-off of release 2.1's tile, and of the single-port top with the patched bench and the ECO's cases
 signoff-sp-tile: $(TILE)/final.gds $(TILE_LEF)
 	signoff run signoff/cpr_tile_narrow.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(NARROW_TILE_SIGNOFF)
@@ -206,12 +224,12 @@ signoff-sp-release: sp
 
 # the floorplan check of the top, from the patched copy that knows the SRAM pairs
 sp-check-floorplan: $(SP)/4_place.odb $(SP_FLOW)/.patched
-	PYTHONPATH=flow python3 $(SP_FLOW)/check_floorplan.py --level cpr_top --def $(SP)/4_place.def --lef $(TECH_LEF) $(CELL_LEFS) \
+	python3 $(SP_FLOW)/check_floorplan.py --level cpr_top --def $(SP)/4_place.def --lef $(TECH_LEF) $(CELL_LEFS) \
 	  $(SRAM_LEFS) $(TILE_LEF) --settings $(SP_SETTINGS) --tile-def $(TILE)/4_place.def
 
 sp-check-floorplan-stage-top: $(SP_FLOW)/.patched
 	@mkdir -p $(CHECK_LOGS) $(REPORTS)
-	PYTHONPATH=flow python3 $(SP_FLOW)/check_floorplan.py --level cpr_top --def $(call stage_def,$(CHECK_TOP),$(TOP_STAGE)) \
+	python3 $(SP_FLOW)/check_floorplan.py --level cpr_top --def $(call stage_def,$(CHECK_TOP),$(TOP_STAGE)) \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE_LEF) --settings $(TOP_SETTINGS) \
 	  --stage $(call window_stage,$(TOP_STAGE)) --tile-def $(call stage_def,$(TILE),$(TILE_STAGE)) \
 	  > $(CHECK_LOGS)/floorplan_cpr_top.txt 2>&1; status=$$?; \
