@@ -782,3 +782,83 @@ shift at 100 MHz has over 9 ns for each path.
      - low
      - Both fixed.
      - interface specification, ports and ``STATUS``
+
+Single-port memory set review
+-----------------------------
+
+The plan of release 4.0 (specification, "Single-port memory set") was read
+by a reviewer who had only the requirements, the specification with that
+plan, the interface specification and the kit's views of the SRAMs. The
+review ran while the first layout (run sp-1) was being placed and routed,
+so its fixes went into the later runs. The reviewer worked the cases below
+from the documents' figures and a cycle model of the plan's schedule.
+Cases that held: the write and the read of a cycle differ in parity in the
+``func`` mode through resets of 1, 2 and 30 cycles with a block or a packet
+in the first cycle after each, a read response in row 0's pair never meets
+a block, no unknown reaches a control output after reset through the
+pair's read selection, the read path from a pair to its row's tile pins
+takes about 330 ps against 565 ps, the write pins have wide setup margin,
+the static drop with ten SRAMs at 3 mW each estimates near the top's 2%,
+each pair needs about half the M6 tracks across it, and the die and
+latency are as planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP1
+     - The spine formula gives each SRAM its own 2 um halo, but the two
+       SRAMs of a pair share a 2 um gap and pairs 1 and 2 overlap the
+       tables' halos, so the floorplan cuts about 275 um2 less than the
+       formula counts. With the plan's growth the spine would land at
+       50.2% to 51.2%, at the window's floor.
+     - medium
+     - The width stands, since the measured growth is larger than 8.5%:
+       the first routed run read 51.9% and the final one 51.2%, both in
+       the window. The specification says why.
+     - ``check-floorplan`` on the final top (runs/sp)
+   * - SP2
+     - The plan gave the SRAMs with halos as 2,015 um2 for the tables,
+       6,259 um2 in all and 3,620 um2 in release 2.1, which would give a
+       77.51 um spine. The LEF sizes give 1,522, 5,765 and 3,104 um2, the
+       only figures that reproduce the plan's 74.844 um and 59.130 um.
+     - low
+     - The specification gives the LEF's figures. The floorplan script
+       always took the sizes from the LEFs.
+     - the floorplan's size report (spine 74.844 um at the first
+       synthesis)
+   * - SP3
+     - The plan's reset table ignored the registered reset: after a
+       one-cycle reset the next cycle still writes a slot at W = w + 1
+       and reads one at R = w - 10, and W is 0 only from the cycle
+       after. Its text said nothing is accessed then.
+     - low
+     - The table now follows the registered reset cycle by cycle. Those
+       accesses are of slots in flight, on different SRAMs, and their
+       valid bits clear on the way.
+     - ``resets`` (resets of 1, 30, 1, 30 and 2 cycles, each followed
+       by a block or a packet) with the bank assertion in every run
+       (``make sp-runs``)
+   * - SP4
+     - In the ``shift`` mode the slot bits and both addresses are scan
+       flops with any values, so about one shift cycle in eight a row
+       asks one SRAM for a read and a write. The plan's "whatever the
+       enables" held only in ``func``.
+     - low
+     - The delay-line control holds every SRAM's enables low while
+       ``scan_en`` is high, so the SRAMs are idle in shift. The
+       specification says so.
+     - the scan shift check through every chain on the final netlists,
+       and the equivalence proof of the final netlist in ``func``
+   * - SP5
+     - The interface specification did not list release 4.0 among the
+       releases that have ``STATUS.pilot_slip``.
+     - low
+     - Fixed.
+     - interface specification, ``STATUS``; the flag's nine runs on
+       release 4.0's RTL and gate netlists

@@ -12,3 +12,8 @@ set channel_fences each
 
 # routing: no top signal wire over a tile
 set tile_signal_blockage M7
+
+# clock tree: each SRAM clocked six buffers above its leaf
+# The stage-4 write registers stand beside their SRAMs, so with four buffers the short paths into wd_in took 531 hold
+# buffers at the tree (run sp-2, 708 in all). Two more levels clock each SRAM early enough for its hold as placed.
+set sram_clock_levels 6
