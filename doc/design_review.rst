@@ -830,8 +830,8 @@ latency are as planned.
      - low
      - The specification gives the LEF's figures. The floorplan script
        always took the sizes from the LEFs.
-     - the floorplan's size report (spine 74.844 um at the first
-       synthesis)
+     - the floorplan's size report (spine 75.006 um, die 397.710 um
+       wide)
    * - SP3
      - The plan's reset table ignored the registered reset: after a
        one-cycle reset the next cycle still writes a slot at W = w + 1

@@ -243,11 +243,18 @@ sp-check-floorplan-stage-top: $(SP_FLOW)/.patched
 SP_CHECK_SETTINGS = CHECK_TOP=$(SP) CHECKS=$(SP)/checks REPORTS=$(SP_REPORTS) \
   CHECK_TILE_SIGNOFF=$(NARROW_TILE_SIGNOFF) CHECK_BENCH=$(ECO_SOURCE)/tb/cpr_tb.sv CHECK_RTL=$(SP_SOURCE)/rtl \
   CHECK_CONFIG=signoff/cpr_top_sp.toml CHECK_SIGNOFF=$(SP_SIGNOFF) TOP_SETTINGS=$(SP_SETTINGS) \
-  TOP_SDC=$(SP_SDC) TOP_LIMITS=signoff/cpr_top_sp.limits.toml SCRIPTS=$(SP_SCRIPTS)
-SP_OWN_CHECKS = $(subst check-floorplan-stage-top:,sp-check-floorplan-stage-top:,$(OWN_CHECKS))
+  TOP_SDC=$(SP_SDC) TOP_LIMITS=signoff/cpr_top_sp.limits.toml CHECK_STAGE=8_final
+# the own checks' list with the top's floorplan check from the patched copy, on the final databases
+SP_OWN_CHECKS = check-scan-tile:$(SP_REPORTS)/check-scan-cpr_tile.txt check-scan-top:$(SP_REPORTS)/check-scan-cpr_top.txt \
+  check-timing:$(SP_REPORTS)/check-timing.txt check-unwrap:$(SP_REPORTS)/check-unwrap.txt \
+  check-latency:$(SP_REPORTS)/check-latency.txt check-xprop:$(SP_REPORTS)/check-xprop.txt \
+  check-floorplan-stage-tile:$(SP_REPORTS)/check-floorplan-cpr_tile-8_final.txt \
+  sp-check-floorplan-stage-top:$(SP_REPORTS)/check-floorplan-cpr_top-8_final.txt \
+  slice-check-stage:$(SP_REPORTS)/slice-retention-8_final.txt check-sources:$(SP_REPORTS)/check-sources.txt \
+  check-ir-spread:$(SP_REPORTS)/check-ir-spread.txt
 sp-own-checks: $(SP)/8_final.odb $(SP_SDCS) $(ECO)/cases/.generated
 	@status=0; \
-	$(MAKE) own-checks $(SP_CHECK_SETTINGS) OWN_CHECKS='$(subst $(REPORTS),$(SP_REPORTS),$(SP_OWN_CHECKS))' || status=1; \
+	$(MAKE) own-checks $(SP_CHECK_SETTINGS) OWN_CHECKS='$(SP_OWN_CHECKS)' || status=1; \
 	rm -f $(SP_REPORTS)/check-ir-spread-swapped.txt; \
 	$(MAKE) check-ir-spread $(SP_CHECK_SETTINGS) IR_FIRST_COLUMN=VSS \
 	  IR_REPORT=check-ir-spread-swapped.txt || status=1; \

@@ -103,3 +103,20 @@ cpr_top_slip,setup_slack_ns,0.027435
 cpr_top_slip,synth_cells,21879
 cpr_top_slip,timed_endpoints,23078
 cpr_top_slip,wire_length_um,387554
+cpr_top_sp,bench_cycles,1554
+cpr_top_sp,bench_latency_cycles,20
+cpr_top_sp,bench_steady_end_ns,1457.61
+cpr_top_sp,bench_steady_start_ns,47.05
+cpr_top_sp,bench_symbols_per_cycle,16
+cpr_top_sp,cell_area_um2,4127.82
+cpr_top_sp,core_area_um2,73142.5
+cpr_top_sp,die_area_um2,73771.2
+cpr_top_sp,excepted_endpoints,0
+cpr_top_sp,exceptions,2
+cpr_top_sp,hold_slack_ns,0.006921
+cpr_top_sp,period_ns,0.941
+cpr_top_sp,power_mw,232.428
+cpr_top_sp,setup_slack_ns,0.047047
+cpr_top_sp,synth_cells,22524
+cpr_top_sp,timed_endpoints,24616
+cpr_top_sp,wire_length_um,427368
