@@ -66,3 +66,6 @@ clean-signoff-3.0,cpr_tile_fast,8_final and GDS (sign-off PASS; clean clone of 0
 clean-signoff-3.0,cpr_top_fast,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; own floorplan checks fail on utilization; release 3.0),57.2,0.0,6.1,0,0,4175.6,29697
 rebuild-2.1,cpr_tile_narrow,8_final and GDS (sign-off PASS; release 2.1 rebuilt from 0aaa08d at 4 threads; its recorded figures),53.1,0.0,11.3,0,0,,27674
 rebuild-2.1,cpr_top_narrow,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; 3 stream wires over tiles found by the floorplan check),76.1,0.0,8.3,0,0,,29456
+sp-1,cpr_top_sp,8_final (first layout; die 397.548 um wide; spine 51.9%; before the SRAMs' scan gate),61.4,0.0,6.5,0,0,4269.6,30322
+sp-2,cpr_top_sp,8_final (SRAMs idle in shift; 708 hold buffers; spine 51.9%),45.6,0.0,7.1,0,0,4284.9,30530
+sp-3,cpr_top_sp,8_final and GDS (SRAMs clocked six levels up; 73 hold buffers; spine 51.2%; sign-off fails ir only),47.0,0.0,6.9,0,0,4221.1,30079
