@@ -463,6 +463,55 @@ for the chip:
   same checkout: ``make fast`` and ``make handoff`` give release 3.0,
   ``make narrow`` and ``make handoff-2.1`` release 2.1.
 
+Release 4.0: the single-port memory set
+---------------------------------------
+
+Release 4.0 is release 2.1's block for a chip whose memory set holds
+single-port SRAMs only, at 1.0625 GHz. Its function, register map,
+``STATUS`` flag, latency of 20 cycles, throughput, ports, stream budgets
+(376 ps and 470 ps) and pin edges and order are release 2.1's, and its
+tiles are release 2.1's tile. The delay line of each tile row is a pair of
+``fakeram7_128x64`` instead of a two-port register file, and the spine
+widens to hold them (specification, "Single-port memory set"). It is not a
+drop-in for release 2.1. What changes for the chip:
+
+* The outline is 397.710 x 185.490 um (73,771 um2, 2.14:1), 15.876 um wider
+  than release 2.1's 381.834 um. The spine is the wider part, so the east
+  tile column and everything east of the spine move east by that much.
+* The 259 west pins (``eq_*``) keep their shapes. The 291 east pins
+  (``dm_*``) keep their layers and heights and move 15.876 um east with the
+  edge. The 35 south pins (``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
+  ``scan_out``) keep their order and are spread over the wider spine, at
+  x = 163.452 to 234.252 um (``clk`` at 198.876 um). The M9 straps run on
+  over the new width. ``make sp-pin-changes`` lists every pin against
+  release 2.1's LEF (runs/sp/pins-against-2.1.txt).
+* M7 keeps every third track free (4,143 of 6,214 tracks used), and no top
+  wire runs over a tile, as in release 3.0.
+* The Liberty views are new, written from release 4.0's layout at each
+  corner, and match the top's own timing at the stream ports (0.0 ps on
+  setup and hold, 0.1 ps on clock-to-output). The stream ports meet their
+  budgets at every corner in sign-off's timing. A chip that timed release
+  2.1 must time release 4.0 again with its own views, since the east
+  channels are 15.876 um longer.
+* Power on the released workload at 1.0625 GHz is 232.43 mW by sign-off
+  (release 2.1: 217.84 mW), of which 30 mW are sign-off's 3 mW for each of
+  the ten SRAMs (18 mW for release 2.1's six). The SRAMs read 30.27 mW by
+  their views and the top's own cells 24.15 mW. The block misses its bar of
+  218.46 mW (runs/cpr_top_sp-layout.rst).
+* The static drop, with each tile's current spread along its pins, is
+  0.96% on VDD and 0.83% on VSS (1.01% and 0.81% with the bump pattern's
+  odd column on VSS), the worst at the SRAMs of row 1's pair. The sign-off
+  command's analysis reads 2.93% and 2.82% at the tiles' single analysis
+  nodes only, as for the earlier releases.
+* With the crosstalk term, the registers of the ``eq_`` inputs miss hold
+  by up to 3.0 ps (flat), so an equalizer that holds its data for no time
+  after the clock leaves release 4.0 short there; without the term they
+  keep +7.0 ps. Inside the block one partial sum misses setup by 12.2 ps
+  on the merged layout. Both are listed (runs/cpr_top_sp-crosstalk.rst).
+* Release 4.0 builds from the same checkout with ``make sp``, and ``make
+  handoff`` gives its hand-off in build/sp/handoff/. Release 3.0's is
+  ``make handoff-3.0`` and release 2.1's ``make handoff-2.1``.
+
 Open items
 ----------
 

@@ -16,7 +16,7 @@ SP_SIGNOFF := build/signoff/cpr_top_sp
 
 SP_TARGETS := sp sp-source sp-flow sp-synth sp-floorplan sp-pdn sp-scan sp-place sp-cts sp-grt sp-route sp-final \
   sp-gds sp-views sp-equiv sp-handoff sp-own-checks sp-pictures sp-records sp-runs sp-check-floorplan \
-  sp-check-floorplan-stage-top sp-sources sp-sram-power signoff-sp signoff-sp-tile signoff-sp-release
+  sp-check-floorplan-stage-top sp-sources sp-sram-power sp-pin-changes signoff-sp signoff-sp-tile signoff-sp-release
 .PHONY: $(SP_TARGETS)
 
 # Every target of the release runs in a make of its own with release 2.1's tile and this memory set's SRAMs.
@@ -221,6 +221,13 @@ signoff-sp-release: sp
 	signoff run signoff/cpr_tile_narrow.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-sp-tile || status=1; \
 	signoff run signoff/cpr_top_sp.toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release-sp || status=1; \
 	exit $$status
+
+# the LEF's pins against release 2.1's, which release 4.0 does not keep: the report lists every pin that moved
+sp-pin-changes: $(SP)/views/cpr_top.open.lef flow/compare_views.py flow/reference/cpr_top-2.1-pins.tsv
+	@mkdir -p $(SP_REPORTS)
+	-python3 flow/compare_views.py pins --lef $(SP)/views/cpr_top.open.lef --reference flow/reference/cpr_top-2.1-pins.tsv \
+	  --report $(SP_REPORTS)/pins-against-2.1.txt > /dev/null
+	grep -q "^result:" $(SP_REPORTS)/pins-against-2.1.txt
 
 # the floorplan check of the top, from the patched copy that knows the SRAM pairs
 sp-check-floorplan: $(SP)/4_place.odb $(SP_FLOW)/.patched
