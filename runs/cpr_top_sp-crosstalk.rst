@@ -55,21 +55,24 @@ every step of the top's flow. Each was timed by sign-off (``--only
 parasitics,slack``) and by the crosstalk check at the top, flat and
 merged levels, the tile's being unchanged.
 
-=================================  ============  ============  ============
-Figure                             sp-3          sp-5          sp-6
-=================================  ============  ============  ============
-setup margin, hold margin          0, 4 ps       25, 8 ps      25, 8 ps
-SRAM clock levels above the leaf   6             6             8
-crosstalk: worst setup, merged     -12.2 ps      +7.4 ps       SP6_XTALK_SETUP
-crosstalk: worst hold, any level   -3.0 ps       +3.7 ps       SP6_XTALK_HOLD
-sign-off setup / hold              +47.0 / +6.9  +72.3 / +10.4 SP6_SIGNOFF
-hold buffers at the top            73            734           504
-spine utilization                  51.2%         52.5%         52.1%
-final cells                        30,079        31,042        30,920
-=================================  ============  ============  ============
+=================================  ============  =============  =============
+Figure                             sp-3          sp-5           sp-6
+=================================  ============  =============  =============
+setup margin, hold margin          0, 4 ps       25, 8 ps       25, 8 ps
+SRAM clock levels above the leaf   6             6              8
+crosstalk: worst setup, merged     -12.2 ps      +7.4 ps        +3.7 ps
+crosstalk: worst hold, any level   -3.0 ps       +3.7 ps        +2.0 ps
+sign-off setup / hold              +47.0 / +6.9  +72.3 / +10.4  +70.9 / +10.3
+hold buffers at the top            73            734            504
+spine utilization                  51.2%         52.5%          52.1%
+final cells                        30,079        31,042         30,920
+=================================  ============  =============  =============
 
-Both attempts close the crosstalk check at every level, and both break the
-top's bar of at most 400 hold buffers. A hold margin of 8 ps makes the
+Run sp-5 closes the crosstalk check at every level. Run sp-6 closes it but
+for one flat setup item, -6.5 ps inside ``u_tile_4`` (a rotated
+component into its distance register), where the top's changed clock
+tree reaches the tile's registers differently; the merged level keeps
++3.7 ps. Both break the top's bar of at most 400 hold buffers. A hold margin of 8 ps makes the
 repair buffer every path that keeps less than that under the term, not
 only the channel inputs: sp-5 added 846 hold buffers over its steps, most
 of them at the tree, and clocking the SRAMs two more levels earlier
