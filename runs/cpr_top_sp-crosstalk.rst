@@ -1,11 +1,11 @@
-Release 4.0: crosstalk misses and the attempt to close them
-===========================================================
+Release 4.0: crosstalk misses and the ECO that closes them
+==========================================================
 
-``make sp-own-checks`` on run sp-3 (the released databases) times each
+``make sp-own-checks`` on run sp-3 (the database before the ECO) times each
 level, flat and merged, with and without the layout tool's crosstalk term.
 Without the term every level passes and the calibration against sign-off
 holds (within 0.1 ps at each level's bars). With it, four of the sixteen
-bars miss (runs/sp/check-crosstalk.txt):
+bars miss (runs/sp/check-crosstalk-sp-3.txt):
 
 ::
 
@@ -77,15 +77,35 @@ repair buffer every path that keeps less than that under the term, not
 only the channel inputs: sp-5 added 846 hold buffers over its steps, most
 of them at the tree, and clocking the SRAMs two more levels earlier
 (sp-6) left 230 fewer. Neither run's power was
-measured, and neither was adopted, because the release was built and
-signed off from a clean checkout of sp-3's settings in the time left.
+measured, and neither was adopted, because the misses were closed by the
+ECO below with 73 cells.
 
-What would close it
--------------------
+Run sp-7: a targeted ECO on the routed database
+-----------------------------------------------
 
-The misses are a handful of endpoints, so a targeted ECO on the routed
-database fits them better than a margin on every path: a buffer after the
-one weak adder output, and a delay cell ahead of each ``eq_`` register
-that misses (24 at most), both placed by script and routed incrementally,
-as the ECO of release 1.3 did. That was not run in this release, and the
-misses stay listed (signoff/pending, ``sp-check-crosstalk``).
+The misses are a handful of endpoints, so a change at those endpoints fits
+them better than a margin on every path. sp/eco_crosstalk.tcl runs after
+the final stage on the routed database. It puts a BUFx6f at the driver of
+each setup endpoint, so the weak FAx1 sees only a short wire, and a BUFx2
+beside each hold endpoint's register, ahead of its D pin. It then
+legalizes the new cells, fills the rows again and routes the touched nets
+incrementally. The endpoints come from sp-3's crosstalk check, every one
+under +3 ps with the term (sp/eco_endpoints.txt, ``make
+sp-eco-endpoints``): the one partial sum and 72 ``eq_`` registers.
+
+On a copy of sp-3's database the ECO inserted 73 buffers, touched 146 nets
+and left 0 routing violations. Sign-off's timing stayed at +47.0 ps of
+setup and +6.9 ps of hold, and the crosstalk check passed at every level:
+
+=======  ==========================  ==========================
+Level    setup at SS, with the term  hold at FF, with the term
+=======  ==========================  ==========================
+top      +10.4 ps (sp-3: +10.4)      +3.9 ps (sp-3: -1.9)
+flat     +7.2 ps (+1.9)              +2.9 ps (-3.0)
+merged   +3.6 ps (-12.2)             +2.1 ps (-2.6)
+=======  ==========================  ==========================
+
+The top then has 145 hold buffers (73 and the 72 new ones) against 400,
+and 73 cells more than sp-3. The ECO is a stage of the release: ``make
+sp`` runs it after the final stage, so the released database is sp-3's
+with the ECO (runs/release-4.0.rst).

@@ -5,7 +5,8 @@ Three layout runs of ``cpr_top_sp`` decided the release, each from
 synthesis to the final database with ``make sp-final``, around release
 2.1's tile (``make narrow-tile``, rebuilt from the committed sources with
 release 2.1's figures: sign-off PASS, +53.1 ps of setup at SS and +11.3 ps
-of hold at FF).
+of hold at FF). An ECO on the last one then closed its crosstalk check
+(run sp-7, runs/cpr_top_sp-crosstalk.rst).
 
 Run sp-1: the first layout
 --------------------------
@@ -71,6 +72,9 @@ every other pin reads at most 8.8 mV (1.26%). Those two items are listed as
 stands in. The measured growth from the scan netlist to the final spine
 is (4,138 - 94) / 3,675 - 1 = 10.0%, against the 8.5% that sized the spine.
 
+The released database is sp-3's with that ECO, which adds 73 buffers and
+reroutes 146 nets: ``make sp`` runs it after the final stage.
+
 Power
 -----
 
@@ -102,4 +106,5 @@ and the write data driven to both SRAMs of each pair. The flops read
 not recorded, so its SRAMs are taken at release 1.2's Liberty figure (the
 same macros and accesses) and its standard cells as the rest of its
 51.84 mW. No layout change was tried for power, and the miss is listed in
-signoff/pending.
+signoff/pending. With the ECO's 73 buffers the released top reads
+232.46 mW (run clean-signoff-4.0), 2.00 mW over like for like.

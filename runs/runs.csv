@@ -71,5 +71,8 @@ sp-2,cpr_top_sp,8_final (SRAMs idle in shift; 708 hold buffers; spine 51.9%),45.
 sp-3,cpr_top_sp,8_final and GDS (SRAMs clocked six levels up; 73 hold buffers; spine 51.2%; sign-off fails ir only),47.0,0.0,6.9,0,0,4221.1,30079
 sp-5,cpr_top_sp,8_final (attempt: 25 ps setup and 8 ps hold margin; crosstalk check passes; 734 hold buffers; spine 52.5%; not taken),72.3,0.0,10.4,0,0,4344.0,31042
 sp-6,cpr_top_sp,8_final (attempt: as sp-5 with SRAMs clocked eight levels up; crosstalk flat setup -6.5 ps; 504 hold buffers; spine 52.1%; not taken),70.9,0.0,10.3,0,0,4312.5,30920
-clean-signoff-4.0,cpr_tile_narrow,8_final and GDS (sign-off PASS; clean clone of 0a0089a; release 2.1's tile),53.1,0.0,11.3,0,0,3587.6,27674
-clean-signoff-4.0,cpr_top_sp,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; own crosstalk check fails; release 4.0),47.0,0.0,6.9,0,0,4127.8,30079
+clean-signoff-4.0-pre-eco,cpr_tile_narrow,8_final and GDS (sign-off PASS; clean clone of 0a0089a; release 2.1's tile),53.1,0.0,11.3,0,0,3587.6,27674
+clean-signoff-4.0-pre-eco,cpr_top_sp,8_final and GDS (sign-off OPEN: ir at the tiles' single nodes; own crosstalk check fails; before the ECO),47.0,0.0,6.9,0,0,4127.8,30079
+sp-7,cpr_top_sp,8_final and ECO (sp-3 with 73 buffers at the crosstalk check's misses; crosstalk passes at every level; 145 hold buffers),47.0,0.0,6.9,0,0,4226.5,30152
+clean-signoff-4.0,cpr_tile_narrow,8_final and GDS (sign-off PASS; clean clone of e2a50ef; release 2.1's tile),53.1,0.0,11.3,0,0,3587.6,27674
+clean-signoff-4.0,cpr_top_sp,8_final with the ECO and GDS (sign-off OPEN: ir at the tiles' single nodes; every own check passes; release 4.0),47.0,0.0,6.9,0,0,4133.2,30152
