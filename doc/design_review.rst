@@ -188,9 +188,13 @@ deck.
        tool, and the project's own analysis with each tile's current spread
        along its pins stands in for that part, against the same 2%.
        Splitting the pins in the tile's LEF was proposed and not taken,
-       because it changes the analysis's model and not the metal.
+       because it changes the analysis's model and not the metal. Release
+       4.0 adds an M8 rail over every tile pin, tied to it every 0.192 um,
+       which carries the node's load to the straps, and meets 2% in the
+       analysis as well.
      - Sign-off ``ir`` of run ``cpr_top-grid`` and the own check
-       ``check-ir-spread`` on the same database.
+       ``check-ir-spread`` on the same database; for release 4.0 sign-off
+       ``ir`` of run ``clean-signoff-4.0c``.
    * - G2
      - The spine draws a third of the current on 17% of the area, so the
        bumps over it carry 16 to 26 mA and the mesh drops 6.4 to 10.4 mV at
@@ -214,10 +218,9 @@ deck.
        sides of every M9 strap's centre over the tiles.
      - medium
      - The spine's pads lie between the two used tracks of a period, 68 nm
-       or more from a free track's centre. From release 4.0 the tile stacks
-       take single V6 cuts with 32 nm pads on a used track, and the stack
-       under the end of a tile's pin, which would stand off the tracks, is
-       left out.
+       or more from a free track's centre. From release 4.0 the tiles' pins
+       are tied to M8 rails by columns of single V6 and V7 cuts, each with a
+       32 nm pad on a used track.
        Releases 2.1 and 3.0 keep 1,780 of 1,988 free tracks open, a listed
        miss.
      - The floorplan check's ``M7 corridors`` item, which counts the free

@@ -27,9 +27,9 @@ release 3.0's and release 2.1's. Release 4.0's figures stand in
 "Routing over the block", "Power", "Scan" and its own section, "Release
 4.0", which lists everything that it changes for the chip. What this
 document says of release 2.1's figures is also in runs/release-2.1.rst and
-in this document at commit 0717ef0. The block is not signed off: the
-sign-off's drop analysis reads over 2% at the tiles' single nodes (see
-"Power" and "Open items").
+in this document at commit 0717ef0. Release 4.0 is signed off at both
+levels. Releases 2.1 and 3.0 are not: the sign-off's drop analysis reads
+over 2% at their tiles' single nodes (see "Power" and "Open items").
 
 Outline and orientation
 -----------------------
@@ -142,7 +142,8 @@ height, VSS centred at x = 1.552 um and VDD at 4.624 um, each rail every
 release 4.0). Under them M8 runs east-west (2.0 um straps over
 the tiles, 1.88 um in the spine, 0.98 um in the channels), and stacked vias
 take both rails down to the tiles' M6 pins, the spine's M5 straps and the
-SRAMs' M4 bars. The specification derives the grid in its section "Power
+SRAMs' M4 bars. In release 4.0 an M8 rail 264 nm high also runs over each
+tile pin and is tied to it every 0.192 um. The specification derives the grid in its section "Power
 grid". The chip feeds the block from bumps over its M9 straps. The drop
 analysis assumes the bump pattern below, and a chip that feeds the block
 otherwise must repeat that analysis.
@@ -529,11 +530,11 @@ drop-in for release 2.1. What changes for the chip:
   the ten SRAMs (18 mW for release 2.1's six). The SRAMs read 30.27 mW by
   their views and the top's own cells 24.18 mW. The block misses its bar of
   218.46 mW (runs/cpr_top_sp-layout.rst).
-* The static drop, with each tile's current spread along its pins, is
-  0.96% on VDD and 0.83% on VSS (1.01% and 0.81% with the rails swapped),
-  the worst at the SRAMs of row 1's pair. The sign-off command's analysis
-  reads 3.09% and 2.98% at the tiles' single analysis nodes only, as for
-  the earlier releases.
+* The static drop by the sign-off command's analysis is 1.66% on VDD and
+  1.58% on VSS, at the tiles' single analysis nodes, within the top's 2%.
+  With each tile's current spread along its pins it is 0.96% and 0.83%
+  (1.01% and 0.81% with the rails swapped), the worst at the SRAMs of row
+  1's pair.
 * The crosstalk check passes at every level after the release's ECO,
   which put a buffer ahead of 72 of the ``eq_`` inputs' registers: their
   hold with the term is at least +2.1 ps (merged), where the layout
@@ -545,9 +546,10 @@ drop-in for release 2.1. What changes for the chip:
 Open items
 ----------
 
-* The sign-off's drop analysis reads over 2% at the tiles' single analysis
-  nodes only; with the tiles' current spread along their pins the block
-  reads under 2% (see "Power").
+* In releases 2.1 and 3.0 the sign-off's drop analysis reads over 2% at
+  the tiles' single analysis nodes only; with the tiles' current spread
+  along their pins the block reads under 2% (see "Power"). Release 4.0's
+  rails over the tile pins meet 2% in that analysis too.
 * Releases 2.1 and 3.0 keep 1,780 of their 1,988 free M7 tracks open over
   the whole height, where a third of their tracks (1,988) should be: the
   wide M7 pads of the stacks down to the tiles close 208 over the tiles

@@ -141,3 +141,7 @@ final layout, the clean run's and one drawn with ``--seed 7`` in the
 working checkout (same GDS), and both show no class beyond a stock
 block's. The four-cut vias and the left-out stacks outside those windows
 were not checked.
+
+The tile stacks were later drawn again, as M8 rails over the tile pins
+tied down by columns of single cuts on used tracks, which keep all 2,071
+free tracks open (runs/cpr_top_sp-tile-stacks.rst).

@@ -85,3 +85,10 @@ m7-check-2.1,cpr_top_narrow,8_final and GDS (release 2.1 rebuilt from e04a8b1's 
 m7-check-3.0,cpr_top_fast,8_final and GDS (release 3.0 rebuilt from e04a8b1's files; floorplan check only: 1780 of 1988 free M7 tracks open),,,,,,,
 clean-signoff-4.0b,cpr_tile_narrow,8_final and GDS (sign-off PASS; clean clone of 6a2b0c9; release 2.1's tile),53.1,0.0,11.3,0,0,3587.6,27674
 clean-signoff-4.0b,cpr_top_sp,8_final with the ECO and GDS (sign-off OPEN: ir at the tiles' single nodes; every own check passes; 2071 of 2071 free M7 tracks open; release 4.0),47.0,0.0,6.9,0,0,4133.2,30152
+sp-ir-0,cpr_top_sp,8_final and GDS (commit 9ceebb2 as released; sign-off ir only: 3.0894% VDD and 2.983% VSS at the tiles' single nodes),,,,0,,4133.2,30152
+sp-11,cpr_top_sp,8_final and GDS (11 single-cut columns under each strap and a 17 x 3 V8 array; ir 2.2569% / 2.1221%; 2071 of 2071 open; drc and timing not run),,,,0,,4133.2,30152
+sp-12,cpr_top_sp,8_final failed (M8 rail over each tile pin with all its columns in one via; parasitic extraction RCX-0577 on the supply nets),,,,0,,,
+sp-13,cpr_top_sp,8_final and GDS (M8 rails 272 nm high with a via per column; ir 1.6357% / 1.5561%; drc lvs grid pass with 56 new M8.S.6 stock markers),,,,0,0,4133.2,30152
+sp-14,cpr_top_sp,8_final and GDS (M8 rails 264 nm high and three V7 rows; ir 1.658% / 1.5769%; drc lvs grid pass; 2071 of 2071 open; timing not run),,,,0,0,4133.2,30152
+clean-signoff-4.0c,cpr_tile_narrow,8_final and GDS (sign-off PASS also with --release; clean clone of d06e322; release 2.1's tile),53.1,0.0,11.3,0,0,3587.6,27674
+clean-signoff-4.0c,cpr_top_sp,8_final with the ECO and GDS (sign-off PASS also with --release: ir 1.658% / 1.5769%; every own check passes; 2071 of 2071 free M7 tracks open; release 4.0),47.0,0.0,6.9,0,0,4133.2,30152
