@@ -147,6 +147,8 @@ unchanged.
 Not checked
 -----------
 
-The DRC ran on the same sample of windows in every run, so the rails and
-columns outside those 152 windows were not checked. The runs before the
+The DRC ran on the same sample of 152 windows in every run, and once more
+on the clean run's GDS on a second sample drawn with ``--seed 7`` (pass,
+124,641 stock markers, the same 15 stock rules and no M8.S.6). The rails
+and columns outside those two samples were not checked. The runs before the
 clean run were not timed by sign-off. The tile's own grid was not touched.

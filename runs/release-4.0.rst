@@ -120,7 +120,9 @@ The view check passes (0.0 ps on setup and hold, 0.1 ps on
 clock-to-output).
 
 CI (``.ci/run``) passed from a fresh clone of commit d06e322, with an
-empty HOME, in 750 s, while the clean run went on beside it.
+empty HOME, in 750 s, while the clean run went on beside it, and again
+from commit 2b30730 in 769 s. A second DRC sample of the clean run's GDS,
+drawn with ``--seed 7``, passes too.
 
 What is open
 ------------
